@@ -34,7 +34,7 @@ PLANE_ENV := BLOCK=ispp_plane BUILD=$(PLANE) SDC=$(PLANE_SDC)
 
 .PHONY: all ci synth floorplan place check clean FORCE
 .PHONY: ispp_plane-synth ispp_plane-floorplan ispp_plane-pdn ispp_plane-place_global ispp_plane-scan ispp_plane-place ispp_plane-cts
-.PHONY: ispp_plane-route_global ispp_plane-route ispp_plane-final ispp_plane-views ispp_plane-modes
+.PHONY: ispp_plane-route_global ispp_plane-route ispp_plane-eco ispp_plane-final ispp_plane-views ispp_plane-modes
 .PHONY: ispp_plane-check ispp_plane-image stomp_ispp-synth
 
 all: synth place check
@@ -53,6 +53,7 @@ ispp_plane-place: $(PLANE)/place.odb $(PLANE)/place.png
 ispp_plane-cts: $(PLANE)/cts.odb
 ispp_plane-route_global: $(PLANE)/route_global.odb
 ispp_plane-route: $(PLANE)/route.odb
+ispp_plane-eco: $(PLANE)/eco.odb
 ispp_plane-final: $(PLANE)/final.gds $(PLANE)/final.png $(PLANE)/ispp_plane.lef
 ispp_plane-views: $(PLANE)/ispp_plane.lef
 ispp_plane-modes: $(PLANE)/reports/final_modes.rpt
@@ -87,14 +88,17 @@ $(PLANE)/route_global.hash: $(PLANE)/cts.odb FORCE
 $(PLANE)/route.hash: $(PLANE)/route_global.odb FORCE
 	@$(STAMP) $@ $(PLANE)/route_global.odb flow/lib/route.tcl $(PLANE_SETUP)
 
-$(PLANE)/final.hash: $(PLANE)/route.odb FORCE
-	@$(STAMP) $@ $(PLANE)/route.odb flow/lib/final.tcl flow/lib/scan_chains.tcl $(PLANE_SETUP) $(PLANE_SDC_FILES)
+$(PLANE)/eco.hash: $(PLANE)/route.odb FORCE
+	@$(STAMP) $@ $(PLANE)/route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/ispp_plane/eco.tcl $(PLANE_SETUP) $(PLANE_SDC_FILES)
+
+$(PLANE)/final.hash: $(PLANE)/eco.odb FORCE
+	@$(STAMP) $@ $(PLANE)/eco.odb flow/lib/final.tcl flow/lib/extract.tcl flow/lib/scan_chains.tcl $(PLANE_SETUP) $(PLANE_SDC_FILES)
 
 $(PLANE)/gds.hash: $(PLANE)/final.odb FORCE
 	@$(STAMP) $@ $(PLANE)/final.def flow/lib/gds.py
 
 $(PLANE)/views.hash: $(PLANE)/final.odb FORCE
-	@$(STAMP) $@ $(PLANE)/final.odb $(PLANE)/final.spef flow/lib/views.tcl $(PLANE_SETUP) $(PLANE_SDC_FILES)
+	@$(STAMP) $@ $(PLANE)/final.odb $(PLANE)/final.spef $(PLANE)/final_slow.spef $(PLANE)/final_fast.spef flow/lib/views.tcl $(PLANE_SETUP) $(PLANE_SDC_FILES)
 
 $(PLANE)/check.hash: $(PLANE)/floorplan.odb $(PLANE)/place.odb FORCE
 	@$(STAMP) $@ $(PLANE)/floorplan.odb $(PLANE)/place.odb flow/lib/check_floorplan.tcl $(PLANE_SETUP)
@@ -145,7 +149,12 @@ $(PLANE)/route.odb: $(PLANE)/route.hash
 	  || { tail -20 $(PLANE)/logs/route.log; exit 1; }
 	@grep -E '^stage:|DRT-0199|Number of violations' $(PLANE)/logs/route.log | tail -5; cat $(PLANE)/logs/route.time
 
-$(PLANE)/final.odb $(PLANE)/final.def $(PLANE)/final.v $(PLANE)/final.spef &: $(PLANE)/final.hash
+$(PLANE)/eco.odb: $(PLANE)/eco.hash
+	$(call TIMED,eco,$(PLANE)) env $(PLANE_ENV) $(OPENROAD) flow/lib/eco.tcl > $(PLANE)/logs/eco.log 2>&1 \
+	  || { tail -20 $(PLANE)/logs/eco.log; exit 1; }
+	@grep -E '^eco:|DRT-0199|Number of violations' $(PLANE)/logs/eco.log | tail -12; cat $(PLANE)/logs/eco.time
+
+$(PLANE)/final.odb $(PLANE)/final.def $(PLANE)/final.v $(PLANE)/final.spef $(PLANE)/final_slow.spef $(PLANE)/final_fast.spef &: $(PLANE)/final.hash
 	$(call TIMED,final,$(PLANE)) env $(PLANE_ENV) $(OPENROAD) flow/lib/final.tcl | tee $(PLANE)/logs/final.log
 	@cat $(PLANE)/logs/final.time
 	env $(PLANE_ENV) DESIGN_FILE=$(PLANE)/final.odb $(OPENROAD) flow/lib/scan_chains.tcl | tee $(PLANE)/logs/scan_chains.log
@@ -195,7 +204,7 @@ PLANE_LIB_FAST := $(call plane_view,ispp_plane_fast.lib,ispp_plane_interim_fast.
 PLANE_VIEWS := $(PLANE_LEF) $(PLANE_LIB_SLOW) $(PLANE_LIB_FAST)
 TOP_ENV := BLOCK=stomp_ispp BUILD=$(TOP) SDC=$(TOP_SDC) PLANE_LEF=$(PLANE_LEF) \
   PLANE_LIB_SLOW=$(PLANE_LIB_SLOW) PLANE_LIB_FAST=$(PLANE_LIB_FAST)
-TOP_STAGES := floorplan pdn place_global scan place cts route final
+TOP_STAGES := floorplan pdn place_global scan place cts route eco final
 
 .PHONY: stomp_ispp-views $(addprefix stomp_ispp-,$(TOP_STAGES)) stomp_ispp-image
 
@@ -207,6 +216,7 @@ stomp_ispp-scan: $(TOP)/scan.odb
 stomp_ispp-place: $(TOP)/place.odb
 stomp_ispp-cts: $(TOP)/cts.odb
 stomp_ispp-route: $(TOP)/route.odb
+stomp_ispp-eco: $(TOP)/eco.odb
 stomp_ispp-final: $(TOP)/final.gds $(TOP)/final.png
 
 $(TOP)/synth.v: $(TOP)/synth.hash
@@ -249,8 +259,11 @@ $(TOP)/cts.hash: $(TOP)/place.odb FORCE
 $(TOP)/route.hash: $(TOP)/cts.odb FORCE
 	@$(STAMP) $@ $(TOP)/cts.odb flow/lib/top_route.tcl $(TOP_SETUP) $(TOP_SDC_FILES)
 
-$(TOP)/final.hash: $(TOP)/route.odb FORCE
-	@$(STAMP) $@ $(TOP)/route.odb flow/lib/top_final.tcl $(TOP_SETUP)
+$(TOP)/eco.hash: $(TOP)/route.odb FORCE
+	@$(STAMP) $@ $(TOP)/route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/stomp_ispp/eco.tcl $(TOP_SETUP) $(TOP_SDC_FILES)
+
+$(TOP)/final.hash: $(TOP)/eco.odb FORCE
+	@$(STAMP) $@ $(TOP)/eco.odb flow/lib/top_final.tcl flow/lib/extract.tcl $(TOP_SETUP)
 
 $(TOP)/gds.hash: $(TOP)/final.odb FORCE
 	@$(STAMP) $@ $(TOP)/final.def $(PLANE)/final.gds $(PLANE_LEF) flow/lib/top_gds.py
@@ -278,6 +291,9 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 
 $(TOP)/route.odb: $(TOP)/route.hash
 	$(call top_stage,route,flow/lib/top_route.tcl)
+
+$(TOP)/eco.odb: $(TOP)/eco.hash
+	$(call top_stage,eco,flow/lib/eco.tcl)
 
 $(TOP)/final.odb: $(TOP)/final.hash
 	$(call top_stage,final,flow/lib/top_final.tcl)

@@ -139,7 +139,8 @@ foreach band $bands {
   foreach centre [lsort -real -decreasing -index 1 $centres] {
     lassign $centre clock x
     set moved 0
-    while {$position < [llength $clk_units] && ([lindex $clk_units $position 0] >= $x || $moved == 0)} {
+    # One clk unit is kept back for the segment's end, which must not be a detour
+    while {$position < [llength $clk_units] - 1 && ([lindex $clk_units $position 0] >= $x || $moved == 0)} {
       lappend segment [lrange [lindex $clk_units $position] 2 3]
       incr position
       incr moved
