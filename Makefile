@@ -61,6 +61,7 @@ ispp_plane-check: $(PLANE)/check.log
 stomp_ispp-synth: $(TOP)/synth.v
 
 # Stage stamps
+# The eco stage (route.odb to eco.odb) is a trial: the final stage still reads the routed database.
 $(PLANE)/synth.hash: FORCE
 	@$(STAMP) $@ $(PLANE_RTL) flow/lib/synth.tcl flow/ispp_plane/setup.tcl
 
@@ -91,14 +92,14 @@ $(PLANE)/route.hash: $(PLANE)/route_global.odb FORCE
 $(PLANE)/eco.hash: $(PLANE)/route.odb FORCE
 	@$(STAMP) $@ $(PLANE)/route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/ispp_plane/eco.tcl $(PLANE_SETUP) $(PLANE_SDC_FILES)
 
-$(PLANE)/final.hash: $(PLANE)/eco.odb FORCE
-	@$(STAMP) $@ $(PLANE)/eco.odb flow/lib/final.tcl flow/lib/extract.tcl flow/lib/scan_chains.tcl $(PLANE_SETUP) $(PLANE_SDC_FILES)
+$(PLANE)/final.hash: $(PLANE)/route.odb FORCE
+	@$(STAMP) $@ $(PLANE)/route.odb flow/lib/final.tcl flow/lib/scan_chains.tcl $(PLANE_SETUP) $(PLANE_SDC_FILES)
 
 $(PLANE)/gds.hash: $(PLANE)/final.odb FORCE
 	@$(STAMP) $@ $(PLANE)/final.def flow/lib/gds.py
 
 $(PLANE)/views.hash: $(PLANE)/final.odb FORCE
-	@$(STAMP) $@ $(PLANE)/final.odb $(PLANE)/final.spef $(PLANE)/final_slow.spef $(PLANE)/final_fast.spef flow/lib/views.tcl $(PLANE_SETUP) $(PLANE_SDC_FILES)
+	@$(STAMP) $@ $(PLANE)/final.odb $(PLANE)/final.spef flow/lib/views.tcl $(PLANE_SETUP) $(PLANE_SDC_FILES)
 
 $(PLANE)/check.hash: $(PLANE)/floorplan.odb $(PLANE)/place.odb FORCE
 	@$(STAMP) $@ $(PLANE)/floorplan.odb $(PLANE)/place.odb flow/lib/check_floorplan.tcl $(PLANE_SETUP)
@@ -154,7 +155,7 @@ $(PLANE)/eco.odb: $(PLANE)/eco.hash
 	  || { tail -20 $(PLANE)/logs/eco.log; exit 1; }
 	@grep -E '^eco:|DRT-0199|Number of violations' $(PLANE)/logs/eco.log | tail -12; cat $(PLANE)/logs/eco.time
 
-$(PLANE)/final.odb $(PLANE)/final.def $(PLANE)/final.v $(PLANE)/final.spef $(PLANE)/final_slow.spef $(PLANE)/final_fast.spef &: $(PLANE)/final.hash
+$(PLANE)/final.odb $(PLANE)/final.def $(PLANE)/final.v $(PLANE)/final.spef &: $(PLANE)/final.hash
 	$(call TIMED,final,$(PLANE)) env $(PLANE_ENV) $(OPENROAD) flow/lib/final.tcl | tee $(PLANE)/logs/final.log
 	@cat $(PLANE)/logs/final.time
 	env $(PLANE_ENV) DESIGN_FILE=$(PLANE)/final.odb $(OPENROAD) flow/lib/scan_chains.tcl | tee $(PLANE)/logs/scan_chains.log
@@ -262,8 +263,8 @@ $(TOP)/route.hash: $(TOP)/cts.odb FORCE
 $(TOP)/eco.hash: $(TOP)/route.odb FORCE
 	@$(STAMP) $@ $(TOP)/route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/stomp_ispp/eco.tcl $(TOP_SETUP) $(TOP_SDC_FILES)
 
-$(TOP)/final.hash: $(TOP)/eco.odb FORCE
-	@$(STAMP) $@ $(TOP)/eco.odb flow/lib/top_final.tcl flow/lib/extract.tcl $(TOP_SETUP)
+$(TOP)/final.hash: $(TOP)/route.odb FORCE
+	@$(STAMP) $@ $(TOP)/route.odb flow/lib/top_final.tcl $(TOP_SETUP)
 
 $(TOP)/gds.hash: $(TOP)/final.odb FORCE
 	@$(STAMP) $@ $(TOP)/final.def $(PLANE)/final.gds $(PLANE_LEF) flow/lib/top_gds.py

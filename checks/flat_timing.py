@@ -30,7 +30,7 @@ def level_inputs(level, source):
             spefs[corner] = found[0] if len(found) == 1 else f"{out}/parasitics/{corner}.spef"
     else:
         netlist = f"build/{level}/final.v"
-        spefs = {corner: f"build/{level}/final_{corner}.spef" for corner in CORNERS}
+        spefs = {corner: f"build/{level}/final.spef" for corner in CORNERS}
     return netlist, spefs
 
 

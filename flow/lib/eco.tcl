@@ -1,6 +1,12 @@
-# Engineering change stage: repair the routed layout on its own extracted wires
-# Reads the routed database, extracts it at the slow and fast corners, repairs slew, load, setup and hold
-# with only new and resized cells free to move, and routes the layout again in detail from its global guides.
+# Engineering change stage, a trial that the final stage does not read
+# Reads the routed database, extracts it at the slow and fast corners, upsizes drivers of pins over
+# their limits, repairs setup by sizing and hold by buffers with only new and resized cells free to
+# move, and routes the layout again in detail from its global guides, into eco.odb.
+# On the partition (run P9, by its own extraction) it took slew misses from 17 pins to 3, left 16
+# capacitance misses (other pins), setup at -0.57 ns (-0.58 before) and added a recovery miss:
+# the resizer times a net whose cell it has just resized as a net without wire while extracted
+# parasitics are annotated (EST-0027), so its own figures after each change were too good, and
+# the new detailed route moved the wires of paths that it had not touched.
 if {$::env(BLOCK) eq "stomp_ispp"} {
   source flow/lib/top_common.tcl
   load_built_stage route

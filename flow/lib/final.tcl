@@ -3,8 +3,7 @@ source flow/lib/common.tcl
 
 set timing_corners {slow fast}
 set ::clock_tree_built 1
-load_stage eco
-source flow/lib/extract.tcl
+load_stage route
 
 # Write the layout before extraction, which drops the router's patches
 save_stage final
@@ -12,13 +11,15 @@ write_def $build/final.def
 write_verilog $build/final.v
 puts "stage: wrote $build/final.def and $build/final.v"
 
-# Extract parasitics with the kit's rules: nominal for the hand-off, scaled for the slow and fast corners
-extract_corner_parasitics typ $build/final.spef
+# Extract parasitics with the kit's rules, at both corners
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 $rules
+extract_parasitics -ext_model_file $rules
+write_spef $build/final.spef
 foreach name $timing_corners {
-  extract_corner_parasitics $name $build/final_$name.spef
-  read_spef -corner $name $build/final_$name.spef
+  read_spef -corner $name $build/final.spef
 }
-puts "stage: wrote $build/final.spef and one SPEF a corner"
+puts "stage: wrote $build/final.spef"
 
 report_clock_arrivals final
 report_hold_buffers

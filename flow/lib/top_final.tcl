@@ -1,8 +1,7 @@
 # Top final stage
 source flow/lib/top_common.tcl
 
-load_built_stage eco
-source flow/lib/extract.tcl
+load_built_stage route
 set block_db [ord::get_db_block]
 
 # Connect every supply pin, fill cells included, and stop on any left off its net
@@ -29,11 +28,10 @@ write_def $build/final.def
 write_verilog $build/final.v
 puts "stage: wrote $build/final.def and $build/final.v"
 
-# Extract the routed wires, nominal for the hand-off and scaled for each corner, and report timing at both corners
-extract_corner_parasitics typ $build/final.spef
-foreach name $corners {
-  extract_corner_parasitics $name $build/final_$name.spef
-  read_spef -corner $name $build/final_$name.spef
-}
+# Extract the routed wires and report timing at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
 report_top_summary final
 report_hold_buffers
