@@ -233,5 +233,53 @@ port-band registers, or buffer their crossing, and to repair the routed nets
 after detailed routing. The run is not recorded in ``runs/signoff.csv``, since
 it was not run with ``--record``.
 
+Clean rebuild (P8)
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was run in a fresh clone of commit cda8e3b with an empty
+home folder and ``THREADS=8``. It built the partition from RTL to GDS and
+views in 2,970 s (log ``build/checks/logs/signoff_ispp_plane_build.log`` of
+that clone) and ran the partition's whole sign-off in 1,368 s. The flow's
+final report and every sign-off figure equal P7's (setup -0.49288 ns,
+hold +0.057033 ns, 17 slew and 15 capacitance pins over, the same worst
+pins), so the flow repeats exactly at a fixed thread count and from a clean
+checkout.
+
+ECO trial (P9)
+~~~~~~~~~~~~~~
+
+An ECO stage on the routed database (``flow/lib/eco.tcl``, ``make
+ispp_plane-eco``, flow at 98a74b0) extracted the routed wires with the kit's
+rules, capacitance times 1.12 at slow and 0.88 at fast (the scaling that the
+sign-off names in its corners note), and read -0.584 ns of setup and +0.033 ns
+of hold, with 17 slew and 16 capacitance pins over: the sign-off's own
+pins, with setup 0.09 ns more pessimistic than its -0.493 ns. The stage then
+upsized the drivers of those pins (23 drivers, a buffer beside two that had no
+larger size), repaired setup by sizing (9 cells) and hold with 5 buffers, and
+routed the layout again in detail from the kept global guides (0 violations,
+0 antenna nets, 2,050 s at 8 threads). Its extraction afterwards::
+
+   worst slack max -0.569     (mask path, active_mask[1] to mask_data[19])
+   worst slack min 0.048
+   recovery -0.070            (rst_n to u_bad_column_map/entries[409], new)
+   slew 3 pins over, capacitance 16 pins over (other pins than before)
+
+Two tries that came first failed and shaped it: reading back the routed wires
+for an incremental detailed route, the router refused 49 nets at macro and
+port pins (``DRT-1010``, a non-orthogonal wire), and with those and all pin
+nets dropped its first pass grew to 185,000 violations; so every wire is
+dropped and the guides kept. The resizer's ``repair_design`` on the extracted
+parasitics then left a ``buf_1`` on a new 389 fF net (-1.456 ns after
+routing), because it times a net that it has just made or changed as a net
+without wire (``EST-0027``), and placement estimates cannot be mixed with the
+extracted ones (``EST-0104``). The same holds for the sizing that the stage
+does now, which is why the repair's own figures (+0.135 ns setup, no pin over)
+did not survive routing.
+
+The stage is kept as a trial and out of the path to GDS: the final stage
+reads the routed database, as in P8. The next attempt at these misses belongs
+before detailed routing (the mask logic placed beside the port band, register
+outputs that drive the macro row sized up), where estimates and repair agree.
+
 .. image:: ispp_plane_final.png
    :width: 600

@@ -96,6 +96,26 @@ Plane partition (``ispp_plane``)
      - 0
      - 685,522 um2 design at global route, 59%, hold buffers 5.42%
      - ``plane_back_end.rst``
+   * - P8, ``make signoff`` from a clean checkout
+     - cda8e3b
+     - GDS and views, whole sign-off run
+     - -0.493 (sign-off)
+     - -0.937 (sign-off)
+     - +0.057 (sign-off)
+     - 54, passed to the detailed router
+     - 0
+     - equal to P7
+     - ``plane_back_end.rst``
+   * - P9, ECO trial on P8's routed database
+     - 98a74b0
+     - ECO stage, not taken to GDS
+     - -0.569 (stage's extraction)
+     - -7.939
+     - +0.048
+     - --
+     - 0
+     - 10 cells added, 32 resized
+     - ``plane_back_end.rst``
 
 Top level (``stomp_ispp``)
 --------------------------
@@ -153,3 +173,59 @@ Top level (``stomp_ispp``)
      - 0 (KLayout deck passed)
      - 4,896,558 um2 design
      - ``top_back_end.rst``
+   * - T5, ``make signoff`` from a clean checkout
+     - cda8e3b
+     - GDS, whole sign-off run
+     - -1.056 (sign-off)
+     - -4.961 (sign-off)
+     - -0.072 (sign-off, slow)
+     - 0
+     - 0 (KLayout deck passed)
+     - 149,341 um2 of top cells, hold buffers 4.94%
+     - ``top_back_end.rst``
+
+RTL freeze
+----------
+
+The RTL is frozen at the ``rtl/`` tree of commit f3ab018 (git tree
+``b318439fde45a4560794c60c73093be25de626d3``, which ``git rev-parse
+HEAD:rtl`` gives while it holds). The whole runs P7, P8, T4 and T5 were built
+from it. None of their misses calls for an RTL change: each is a matter of
+placement, sizing or wiring. The top's worst, the AHB-Lite read path from
+``haddr`` to ``hrdata`` (-1.056 ns in T5), spends 2.2 ns in a chain of
+``buf_1`` and ``buf_2`` fanout buffers on 0.1 to 0.3 pF of the address
+decode, in the flow's extracted timing of T5, and its logic is 13 gates deep;
+the partition's mask path is a gate driving round the macro row. A trial fence
+for the register file and the clock bridge under the AHB-Lite pins read
++0.15 ns on that path after the clock tree (+0.11 ns without it), and was
+dropped when the repair at global routing stopped with ``GRT-0228``.
+
+Outlines that the runs used, and that the top's integration takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Size (um)
+     - Source
+   * - ``ispp_plane`` partition (die)
+     - 1,768.80 x 669.06
+     - partition floorplan, ``flow/ispp_plane/floorplan.tcl``
+   * - ``ispp_plane`` core
+     - 1,759.20 x 661.50
+     - partition floorplan
+   * - ``stomp_ispp`` die
+     - 7,226.40 x 842.94
+     - top floorplan, ``flow/stomp_ispp/floorplan.tcl``
+   * - Channels between partitions and at both ends
+     - 30.24
+     - top floorplan
+   * - Top strip above the partitions
+     - 136.08
+     - top floorplan (set by the 214 nets that cross it)
+   * - Page-buffer port strip below the partitions
+     - 22.68
+     - top floorplan
+
+A later RTL change needs a reason from a report, a review or a failing test,
+and the change is recorded here with that reason and the runs it moved.

@@ -271,5 +271,85 @@ pins to 40.
      - 0.42%
      - 0.35%
 
+Clean rebuild (T5)
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone of commit cda8e3b built the top against
+the partition views of the same run (P8), so the change of views that cost
+T4 its hold is gone. The top took 2,158 s from synthesis to GDS (route stage
+1,792 s) and its whole sign-off run 5,723 s, nearly all of it in DRC with the
+extra rules while other runs shared the machine. DRC, LVS, IR (0.324%),
+gatesim, equiv, rtl, crossings, structure, mutants and goals passed. The run
+ended FAIL only on slack, because the open-items list still held T4's rows;
+its misses, now listed in ``signoff/pending``::
+
+   fail setup/func/slow_1p08V_125C: -1.0557 ns, haddr[4] to u_ahb_regs/hrdata[12]$_DFFE_PN0P_/D; 13 of 2871 endpoints miss
+   fail output_setup/func/slow_1p08V_125C: -0.15647 ns, u_plane3/scan_out[1] to scan_out[1]; 6 of 340 endpoints miss
+   fail hold/func/slow_1p08V_125C: -0.0717 ns, u_pass_decision/level_fail_count[83]$_DFF_PN0_/Q to u_pass_decision/level_fail_count[53]$_DFF_PN0_/SCD
+   fail slew/func/slow_1p08V_125C: 25 pins over; worst u_ahb_regs/_1842_/B1 3.191 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 41 pins over; worst u_pass_decision/level_fail_count[113]$_DFF_PN0_/Q 496.6 fF (at most 300)
+   fail slew/func/typ_1p20V_25C: 268.41 ps (at most 150), u_start_ctrl/tap_acknowledge$_DFF_PN0_/CLK; 3 of 1012 pins over
+   fail nets: 1 nets break an antenna rule: u_ahb_regs/net1266 on Metal3 at u_ahb_regs/_2432_/B1 (ratio 1455.69, at most 200.00)
+
+Diagnosis, from the flow's extracted timing of T5 (``final.spef``): the read
+path arrives at ``hrdata[12]`` 0.63 ns late there, after 7.5 ns of input
+delay; the address bit goes through a ``nor2`` into three fanout buffers
+(``buf_2``, ``buf_1``, ``buf_1`` on 0.30, 0.10 and 0.10 pF, 2.2 ns together)
+and 12 more gates of decode and read mux, and the ``hrdata`` registers are
+clocked 0.53 ns before the ``hclk`` mean. Three clock pins break the slew
+limit (worst ``tap_acknowledge``), and the only registers that the tree left
+on nets that also feed leaf buffers are three: ``tap_acknowledge`` (its net
+feeds five leaf buffers over 1 mm), ``op_start[0]`` and ``count_e5[9]``.
+The ``scan_out`` miss, which T4's later partition views had just cleared
+(section on T4), is back at 0.16 ns. Hold holds everywhere but on six to ten
+scan hops between the pass decision's count registers, whose gated clocks
+arrive apart.
+
+Tried and not adopted, each judged before detailed routing: a fence for the
+register file and the clock bridge under the AHB-Lite pins, with those pins
+moved east of ``clk`` (read path +0.15 ns after the clock tree against
++0.11 ns without it; the repair at global routing then stopped with
+``GRT-0228``, an edge usage of 65,535); an earlier version of the ECO stage
+on T5's routed database, whose repair reached -0.144 ns (from -1.132 ns) by
+its own reckoning and was stopped during its detailed route, once the
+partition's trial had shown that such figures do not survive the new detailed
+route (``runs/plane_back_end.rst``). A clock buffer
+for each register on a trunk net (the stage's ``eco_before_repair``) found
+exactly the three registers above on T5, and was not routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off
+     - T4
+     - T5
+   * - Worst setup
+     - -0.887 ns
+     - -1.056 ns
+   * - Worst hold
+     - -0.124 ns (fast)
+     - -0.072 ns (slow)
+   * - Output setup
+     - passed
+     - -0.156 ns (``scan_out``)
+   * - Slew, pins over at slow
+     - 40 (3.19 ns)
+     - 25 (3.19 ns)
+   * - Capacitance, pins over at slow
+     - 44
+     - 41
+   * - Clock slew at typical
+     - 234 ps
+     - 268 ps
+   * - Antenna nets
+     - 1
+     - 1
+   * - IR drop, worst rail
+     - 0.35%
+     - 0.32%
+   * - Hold buffers, share of top cell area
+     - 6.51%
+     - 4.94%
+
 .. image:: stomp_ispp_final.png
    :width: 800
