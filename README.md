@@ -69,6 +69,9 @@ Closed:
   13,010 s at 8 threads (P8, T5). The partition came out with P7's setup,
   hold and electrical figures.
 - RTL freeze, with the outlines that the runs used ([runs](runs/runs.rst#rtl-freeze)).
+- `runs/signoff.csv` holds the partition's figures, written by a whole run
+  with `--record` on P8's databases, which ended OPEN with only setup and
+  electrical open ([excerpt](runs/signoff_ispp_plane_p8.txt)).
 
 Open (each with its figure in `signoff/pending`):
 
