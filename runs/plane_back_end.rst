@@ -281,5 +281,13 @@ reads the routed database, as in P8. The next attempt at these misses belongs
 before detailed routing (the mask logic placed beside the port band, register
 outputs that drive the macro row sized up), where estimates and repair agree.
 
+Why the repairs before routing leave these misses: on P8's final database,
+the 300 first signal nets whose pins span over 150 um have 26.81 pF of wire
+by the flow's placement estimate (the platform's layer RC over Steiner
+trees) and 35.8 pF as extracted at nominal, 1.34 times as much; the sign-off's
+slow corner adds its factor of 1.12 on top. Every repair up to global routing
+works from the lower figure. Scaling the estimates' capacitance to the
+extraction is the next change to try, judged at global routing.
+
 .. image:: ispp_plane_final.png
    :width: 600
