@@ -286,7 +286,8 @@ the 300 first signal nets whose pins span over 150 um have 26.81 pF of wire
 by the flow's placement estimate (the platform's layer RC over Steiner
 trees) and 35.8 pF as extracted at nominal, 1.34 times as much; the sign-off's
 slow corner adds its factor of 1.12 on top. Every repair up to global routing
-works from the lower figure. Scaling the estimates' capacitance to the
+works from the lower figure (``scripts/wire_calibration.tcl`` on P8's
+final database gave these sums). Scaling the estimates' capacitance to the
 extraction is the next change to try, judged at global routing.
 
 .. image:: ispp_plane_final.png
