@@ -290,5 +290,43 @@ works from the lower figure (``scripts/wire_calibration.tcl`` on P8's
 final database gave these sums). Scaling the estimates' capacitance to the
 extraction is the next change to try, judged at global routing.
 
+Margin trial (P10)
+~~~~~~~~~~~~~~~~~~
+
+A trial from P8's clock-tree database with the repair margins at global
+routing raised from 20% to 45% of slew and load (``route_slew_margin`` and
+``route_cap_margin`` in ``flow/ispp_plane/setup.tcl``; a change made in a
+scratch copy of commit cda8e3b's flow and not committed) routed with 0
+violations at 4 threads. Judged by the same extraction as the ECO trial
+(capacitance times 1.12 at slow, 0.88 at fast, the SDC and the kit's slow and
+fast views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, same extraction
+     - P8
+     - P10
+   * - Worst setup
+     - -0.584 ns
+     - -0.281 ns (a scan-enable clock gate in the bad column map)
+   * - Worst hold
+     - +0.033 ns
+     - -0.044 ns
+   * - Slew, pins over
+     - 17
+     - 8
+   * - Capacitance, pins over
+     - 16
+     - 1
+   * - Design area at global route
+     - 685,522 um2
+     - 688,730 um2
+
+It was not taken to sign-off, nor into the flow, because the top would have
+had to be rebuilt on its views in this session. It supports the
+calibration above: repairs that see more load before routing leave fewer
+misses after it.
+
 .. image:: ispp_plane_final.png
    :width: 600

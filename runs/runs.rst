@@ -116,6 +116,16 @@ Plane partition (``ispp_plane``)
      - 0
      - 10 cells added, 32 resized
      - ``plane_back_end.rst``
+   * - P10, repair margins 45% at global route (trial, not committed)
+     - cda8e3b flow, two settings changed
+     - GDS database, not signed off
+     - -0.281 (extraction x 1.12)
+     - --
+     - -0.044
+     - 0
+     - 0
+     - 688,730 um2 design at global route
+     - ``plane_back_end.rst``
 
 Top level (``stomp_ispp``)
 --------------------------
