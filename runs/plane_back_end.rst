@@ -309,7 +309,7 @@ fast views):
      - P10
    * - Worst setup
      - -0.584 ns
-     - -0.281 ns (a scan-enable clock gate in the bad column map)
+     - -0.281 ns (the enable of a clock gate in the bad column map)
    * - Worst hold
      - +0.033 ns
      - -0.044 ns
