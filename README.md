@@ -14,7 +14,8 @@ register file, the MBIST sequencer (March C- on all 16 macros) and an IEEE
 ![Routed top level: four partitions along the south edge, the top strip above](runs/stomp_ispp_final.png)
 
 **Status: not signed off.** Both levels are routed to GDS and have had a
-whole `signoff` run in every mode. Setup and electrical items are open at both
+whole `signoff` run in every mode, each ending SIGNOFF OPEN with every miss
+listed. Setup and electrical items are open at both
 levels, and hold, clock slew, a scan output and an antenna net at the top, as
 listed below and in `signoff/pending`. The figures in this file come from
 `make signoff` run in a fresh clone of commit cda8e3b (runs P8 and T5, 13,010 s
@@ -69,9 +70,12 @@ Closed:
   13,010 s at 8 threads (P8, T5). The partition came out with P7's setup,
   hold and electrical figures.
 - RTL freeze, with the outlines that the runs used ([runs](runs/runs.rst#rtl-freeze)).
-- `runs/signoff.csv` holds the partition's figures, written by a whole run
-  with `--record` on P8's databases, which ended OPEN with only setup and
-  electrical open ([excerpt](runs/signoff_ispp_plane_p8.txt)).
+- `runs/signoff.csv` holds both levels' figures, written by whole runs with
+  `--record` on P8's and T5's databases, with every miss in
+  `signoff/pending`: the partition's ended SIGNOFF OPEN (open: slack,
+  electrical; [excerpt](runs/signoff_ispp_plane_p8.txt)) and the top's
+  SIGNOFF OPEN (open: antenna, slack, clocks, electrical, levels;
+  [excerpt](runs/signoff_stomp_ispp_t5.txt)).
 
 Open (each with its figure in `signoff/pending`):
 
