@@ -20,9 +20,11 @@ levels, and hold, clock slew, a scan output and an antenna net at the top, as
 listed below and in `signoff/pending`. The figures in this file come from
 `make signoff` run in a fresh clone of commit cda8e3b (runs P8 and T5, 13,010 s
 end to end at 8 threads, [console excerpt](runs/make_signoff_cda8e3b.txt)).
-The path to GDS at the current commit is the same; the commits since add
-documents, the open items and an ECO stage that the final stage does not read
-(a trial, see below). **The RTL is frozen** at the `rtl/` tree of commit
+The path to GDS at the current commit is the same: the one stage script
+changed since, the top's scan stitching, gives the same chains on T5's
+placement (compared file for file), and the commits since otherwise add
+documents, the open items, recorded figures and an ECO stage that the final
+stage does not read (a trial, see below). **The RTL is frozen** at the `rtl/` tree of commit
 f3ab018, with the outlines in [runs](runs/runs.rst#rtl-freeze): partition
 1,768.80 x 669.06 um, die 7,226.40 x 842.94 um.
 
