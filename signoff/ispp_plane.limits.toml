@@ -32,3 +32,8 @@ period_ns = 7.5
 [[goal]]
 figure = "bench_verify_cycles"
 max = 266
+
+# Outline at RTL freeze: 1,768.80 x 669.06 um, the partition at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1183500

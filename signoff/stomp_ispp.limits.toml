@@ -103,3 +103,8 @@ max = 8
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 2999
+
+# Outline at RTL freeze: 7,226.40 x 842.94 um, four partitions with 30.24 um channels and the top strip
+[[goal]]
+figure = "die_area_um2"
+max = 6091500
