@@ -30,6 +30,9 @@ set supply_layer TopMetal1
 set supply_width 4.0
 set supply_pitch 37.8
 
+# wire estimates, scaled to the kit's extraction of P8's long nets (scripts/wire_calibration.tcl)
+set wire_cap_calibration {placement 1.34 global_routing 1.26}
+
 # placement and routing layers
 set signal_layers Metal2-Metal5
 set place_density 0.60

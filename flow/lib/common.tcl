@@ -79,24 +79,37 @@ proc read_constraints {} {
   puts "constraints: every endpoint constrained, $waiting scan data inputs left for the chains"
 }
 
-# Estimate wires with the platform's RC, scaling capacitance by corner as the sign-off extraction does
-proc set_parasitic_estimates {} {
+# Capacitance scale of the wire estimates from placement or global routing, from
+# scripts/wire_calibration.tcl (set in the level's setup)
+proc wire_cap_scale {{kind placement}} {
+  if {[info exists ::wire_cap_calibration] && [dict exists $::wire_cap_calibration $kind]} {
+    return [dict get $::wire_cap_calibration $kind]
+  }
+  return 1.0
+}
+
+# Estimate wires with the platform's RC, its capacitance scaled by the level's calibration against the
+# kit's extraction, and by corner as the sign-off extraction does
+proc set_parasitic_estimates {{kind placement}} {
   global platform signal_layers timing_corners
   source $platform/setRC.tcl
   set_routing_layers -signal $signal_layers
-  if {[llength $timing_corners] == 1} {
-    return
+  set scales [dict create]
+  set corner_options [dict create]
+  foreach name $timing_corners {
+    dict set scales $name [expr {[dict get {slow 1.12 typ 1.0 fast 0.88} $name] * [wire_cap_scale $kind]}]
+    # One corner is read without define_corners, and takes no -corner option
+    dict set corner_options $name [expr {[llength $timing_corners] == 1 ? {} : [list -corner $name]}]
   }
-  set scales {slow 1.12 typ 1.0 fast 0.88}
   set channel [open $platform/setRC.tcl]
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
       foreach name $timing_corners {
-        set_layer_rc -corner $name -layer $layer -resistance $resistance -capacitance [expr {$capacitance * [dict get $scales $name]}]
+        set_layer_rc {*}[dict get $corner_options $name] -layer $layer -resistance $resistance -capacitance [expr {$capacitance * [dict get $scales $name]}]
       }
     } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
       foreach name $timing_corners {
-        set_wire_rc -corner $name $kind -resistance $resistance -capacitance [expr {$capacitance * [dict get $scales $name]}]
+        set_wire_rc {*}[dict get $corner_options $name] $kind -resistance $resistance -capacitance [expr {$capacitance * [dict get $scales $name]}]
       }
     }
   }

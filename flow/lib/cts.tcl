@@ -20,7 +20,10 @@ estimate_parasitics -placement
 report_clock_arrivals clock_built
 
 # Repair setup, then hold at both corners, with slews kept well inside the limit for the clock gates' early enables
+unset_case_analysis [get_ports $held_ports]
+unset_case_analysis [get_pins $held_pins]
 repair_design -slew_margin $post_tree_slew_margin
+read_constraints
 repair_timing -setup -setup_margin $post_tree_setup_margin -repair_tns 100
 # Allow at the page-buffer input registers for the clock's detour under the inhibit macros, which only routing shows
 foreach name [port_register_names pb_* INPUT] {

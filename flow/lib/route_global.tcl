@@ -4,7 +4,7 @@ source flow/lib/common.tcl
 set timing_corners {slow fast}
 set ::clock_tree_built 1
 load_stage cts
-set_parasitic_estimates
+set_parasitic_estimates global_routing
 set_dont_use $dont_use
 
 # Route globally with the kit's layer adjustments
@@ -40,8 +40,12 @@ estimate_parasitics -global_routing
 report_timing_summary route_global_before_repair
 
 # Repair slews, loads, setup and hold on routed parasitics, twice, since the first reroute moves some nets
+# The nets that func holds constant are released for repair_design, since other modes switch them
 for {set round 0} {$round < 2} {incr round} {
+  unset_case_analysis [get_ports $held_ports]
+  unset_case_analysis [get_pins $held_pins]
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  read_constraints
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
   global_route -start_incremental

@@ -2,6 +2,7 @@
 source flow/lib/common.tcl
 
 set corners {slow fast}
+set timing_corners $corners
 set cell_corner [dict create slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C]
 set sram_corner [dict create slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C]
 
