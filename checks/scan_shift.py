@@ -63,7 +63,7 @@ def read_plane_chains(path):
 
 
 def read_top_chains(path):
-    """Top segments: flops and lockup latches by position, then the partition input."""
+    """Top segments: flops and lockup latches by position, the partition input, then the retiming flop."""
     rows = {k: [] for k in range(CHAINS)}
     with open(need(path)) as handle:
         header = handle.readline().rstrip("\n").split("\t")
@@ -75,18 +75,26 @@ def read_top_chains(path):
                 raise CheckError(f"{path}:{number}: cannot parse '{line.rstrip()}'")
             chain, position, instance, clock, kind = fields
             clock_match = re.fullmatch(r"(clk|hclk|tck)/(rise|fall)", clock)
-            if not clock_match or kind not in ("flop", "lockup", "partition"):
+            if not clock_match or kind not in ("flop", "lockup", "partition", "output"):
                 raise CheckError(f"{path}:{number}: unknown clock or kind in '{line.rstrip()}'")
             rows[int(chain)].append((position, instance, clock_match.group(2), kind, number))
 
-    elements = {}
+    heads = {}
+    tails = {}
     for chain, chain_rows in rows.items():
         items = []
+        tail = []
         next_position = 1
         ended = False
         joined = False
         for position, instance, edge, kind, number in chain_rows:
-            if kind == "flop":
+            if kind == "output":
+                if not joined or position != "out" or edge != "rise" or tail:
+                    raise CheckError(f"{path}:{number}: chain {chain} has its output flop out of order")
+                tail.append(("flop", edge, instance))
+            elif joined:
+                raise CheckError(f"{path}:{number}: chain {chain} goes on after its partition input")
+            elif kind == "flop":
                 if ended or position != str(next_position):
                     raise CheckError(f"{path}:{number}: flop at position {position}, expected {next_position}")
                 next_position += 1
@@ -102,8 +110,11 @@ def read_top_chains(path):
                 joined = True
         if not joined:
             raise CheckError(f"{path}: chain {chain} has no row for its partition input")
-        elements[chain] = items
-    return elements
+        if not tail:
+            raise CheckError(f"{path}: chain {chain} has no output flop after the last partition")
+        heads[chain] = items
+        tails[chain] = tail
+    return heads, tails
 
 
 def shift_cycles(elements):
@@ -243,8 +254,8 @@ def main():
             netlists = [need(args.plane_netlist)]
             watched = ["pb_pulse", "pb_sense_req"]
         else:
-            top_chains = read_top_chains(args.top_chains)
-            chains = {k: top_chains[k] + plane_chains[k] * 4 for k in range(CHAINS)}
+            top_heads, top_tails = read_top_chains(args.top_chains)
+            chains = {k: top_heads[k] + plane_chains[k] * 4 + top_tails[k] for k in range(CHAINS)}
             netlists = [need(args.top_netlist), need(args.plane_netlist)]
             watched = ["pump_req"] + [f"pb{p}_{name}" for p in range(4) for name in ("pulse", "sense_req")]
         lengths = {k: shift_cycles(chains[k]) for k in range(CHAINS)}

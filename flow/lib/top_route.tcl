@@ -2,7 +2,7 @@
 source flow/lib/top_common.tcl
 
 load_built_stage cts
-set_parasitic_estimates
+set_parasitic_estimates global_routing
 set_dont_use $dont_use
 set block_db [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $antenna_cell]
@@ -101,14 +101,16 @@ puts "route: rows filled"
 # Route in detail
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 
-# Repair what antennas remain and route again, twice at most
-for {set round 1} {$round <= 2} {incr round} {
+# Repair what antennas remain and route again, four times at most
+# Each detailed route after new diodes moves a few wires and can leave a new violation (T5: 26, 2, then
+# 1 net after two rounds), and the repair takes one iteration on detailed routes (GRT-0121).
+for {set round 1} {$round <= 4} {incr round} {
   if {[check_antennas -report_file $build/reports/antenna.rpt] == 0} {
     break
   }
   puts "route: antenna repair round $round"
   remove_fillers
-  repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin 30
   filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1

@@ -18,6 +18,50 @@ adopt_fenced_cells
 detailed_placement
 puts "clock: [llength [get_cells -filter "ref_name =~ sg13g2_buf_*"]] buffers after the tree"
 
+# Give each register left on a trunk net its own clock buffer
+# The tree leaves a few registers on nets that also feed leaf buffers across the strip, where the
+# clock slew reached 268 ps at typical against 150 ps.
+set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
+set trunk_buffers 0
+foreach net [$block_db getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffered 0
+  set leaves 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      set buffered [string match sg13g2_buf_* $name]
+    } elseif {[string match sg13g2_buf_* $name]} {
+      incr leaves
+    } elseif {[regexp {^sg13g2_(sdf|dfr|dllr|dlh)} $name]} {
+      lappend sinks $iterm
+    }
+  }
+  set box [$net getTermBBox]
+  if {!$buffered || $leaves == 0 || [llength $sinks] == 0 || ([$box dx] + [$box dy]) / 1000.0 < $clock_trunk_span} {
+    continue
+  }
+  foreach iterm $sinks {
+    set buffer [odb::dbInst_create $block_db $trunk_master clock_trunk_buffer_$trunk_buffers]
+    set out [odb::dbNet_create $block_db clock_trunk_net_$trunk_buffers]
+    $out setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $out
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "clock: [[$iterm getInst] getName] on trunk net [$net getName] gets [$buffer getName]"
+    incr trunk_buffers
+  }
+}
+puts "clock: $trunk_buffers clock buffers for registers on trunk nets"
+adopt_fenced_cells
+detailed_placement
+
 # Mean rising clock arrival over a set of clock pins at the slow corner, in ns
 proc mean_arrival {clock pins} {
   sta::worst_slack_cmd max
@@ -133,7 +177,7 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100
 remove_rebuffer_chains
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 adopt_fenced_cells
 detailed_placement
 optimize_mirroring

@@ -225,7 +225,48 @@ for {set k 0} {$k < $chain_count} {incr k} {
   puts $channel "$k\tnext\t[lindex $planes 0]/scan_in\[$k\]\tclk/rise\tpartition"
   puts "scan: chain $k, $position flops from [lindex [lindex $segments $k] 0 0] to $previous_domain"
 }
+
+# Retime each chain's end with a rising-edge flop beside its scan_out port
+# The last partition's chain ends on its falling-edge lockup latch, which left the port only half a
+# cycle against the output budget. The flop hangs on the clk root net, as the lockup latches do.
+set retime_master [[ord::get_db] findMaster $scan_retime_cell]
+set clock_net [[$block_db findBTerm clk] getNet]
+for {set k 0} {$k < $chain_count} {incr k} {
+  set port [$block_db findBTerm "scan_out\[$k\]"]
+  set port_net [$port getNet]
+  set driver "NULL"
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "scan: scan_out\[$k\] has no driver"
+  }
+  set name scan_retime_$k
+  set flop [odb::dbInst_create $block_db $retime_master $name]
+  set tie [odb::dbInst_create $block_db $tie_master ${name}_tie]
+  set chain_end [odb::dbNet_create $block_db ${name}_d]
+  $driver disconnect
+  $driver connect $chain_end
+  [$flop findITerm D] connect $chain_end
+  [$flop findITerm Q] connect $port_net
+  [$flop findITerm CLK] connect $clock_net
+  set tie_net [odb::dbNet_create $block_db ${name}_tie_high]
+  [$tie findITerm L_HI] connect $tie_net
+  [$flop findITerm RESET_B] connect $tie_net
+  set box [$port getBBox]
+  set core [$block_db getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 20000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 10000), [$core yMax] - 20000)}]
+  foreach cell [list $flop $tie] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  puts $channel "$k\tout\t$name\tclk/rise\toutput"
+  puts "scan: chain $k leaves [[$driver getInst] getName] through $name"
+}
 close $channel
-puts "scan: $lockups lockup latches, chain definition in $build/scan_chains.tsv"
+puts "scan: $lockups lockup latches and $chain_count retiming flops, chain definition in $build/scan_chains.tsv"
 
 save_stage scan

@@ -38,10 +38,14 @@ set mesh_pitch 30.0
 set tap_count 6
 set tap_width 20.0
 
+# wire estimates, scaled to the kit's extraction of T4's long nets (scripts/wire_calibration.tcl)
+set wire_cap_calibration {placement 1.13 global_routing 1.23}
+
 # placement
 set place_density 0.55
 set pin_buffer_cell sg13g2_buf_4
 set lockup_cell sg13g2_dllrq_1
+set scan_retime_cell sg13g2_dfrbpq_2
 set chain_count 8
 set held_ports {scan_en test_mode}
 set held_pins {u_mbist_seq/bist_en*/Q}
@@ -53,6 +57,11 @@ set clock_leaf_fanout 8
 set clock_buffer_distance 50
 set clock_leaf_diameter 30
 set hold_buffer_percent 40
+# T5 missed hold by 0.072 ns on scan hops between gated registers after a 0.05 ns margin here
+set hold_margin 0.12
+# A clock net whose pins span more than this (um) is a trunk, and registers leave it
+set clock_trunk_span 200.0
+set clock_trunk_buffer sg13g2_buf_4
 set hclk_delay_cell sg13g2_dlygate4sd3_1
 set partition_delay_cell sg13g2_dlygate4sd1_1
 set partition_delay_step 0.15
