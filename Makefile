@@ -61,7 +61,7 @@ ispp_plane-check: $(PLANE)/check.log
 stomp_ispp-synth: $(TOP)/synth.v
 
 # Stage stamps
-# The eco stage (route.odb to eco.odb) is a trial: the final stage still reads the routed database.
+# The eco stage fixes what the routed database misses, and the final stage reads its database.
 $(PLANE)/synth.hash: FORCE
 	@$(STAMP) $@ $(PLANE_RTL) flow/lib/synth.tcl flow/ispp_plane/setup.tcl
 
@@ -90,10 +90,10 @@ $(PLANE)/route.hash: $(PLANE)/route_global.odb FORCE
 	@$(STAMP) $@ $(PLANE)/route_global.odb flow/lib/route.tcl $(PLANE_SETUP)
 
 $(PLANE)/eco.hash: $(PLANE)/route.odb FORCE
-	@$(STAMP) $@ $(PLANE)/route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/ispp_plane/eco.tcl $(PLANE_SETUP) $(PLANE_SDC_FILES)
+	@$(STAMP) $@ $(PLANE)/route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/extract_stage.tcl flow/ispp_plane/eco.tcl $(PLANE_SETUP) $(PLANE_SDC_FILES)
 
-$(PLANE)/final.hash: $(PLANE)/route.odb FORCE
-	@$(STAMP) $@ $(PLANE)/route.odb flow/lib/final.tcl flow/lib/scan_chains.tcl $(PLANE_SETUP) $(PLANE_SDC_FILES)
+$(PLANE)/final.hash: $(PLANE)/eco.odb FORCE
+	@$(STAMP) $@ $(PLANE)/eco.odb flow/lib/final.tcl flow/lib/scan_chains.tcl $(PLANE_SETUP) $(PLANE_SDC_FILES)
 
 $(PLANE)/gds.hash: $(PLANE)/final.odb FORCE
 	@$(STAMP) $@ $(PLANE)/final.def flow/lib/gds.py
@@ -151,9 +151,14 @@ $(PLANE)/route.odb: $(PLANE)/route.hash
 	@grep -E '^stage:|DRT-0199|Number of violations' $(PLANE)/logs/route.log | tail -5; cat $(PLANE)/logs/route.time
 
 $(PLANE)/eco.odb: $(PLANE)/eco.hash
+	env $(PLANE_ENV) EXTRACT_STAGE=route EXTRACT_LABEL=eco_before $(OPENROAD) flow/lib/extract_stage.tcl > $(PLANE)/logs/eco_before.log 2>&1 \
+	  || { tail -20 $(PLANE)/logs/eco_before.log; exit 1; }
 	$(call TIMED,eco,$(PLANE)) env $(PLANE_ENV) $(OPENROAD) flow/lib/eco.tcl > $(PLANE)/logs/eco.log 2>&1 \
 	  || { tail -20 $(PLANE)/logs/eco.log; exit 1; }
 	@grep -E '^eco:|DRT-0199|Number of violations' $(PLANE)/logs/eco.log | tail -12; cat $(PLANE)/logs/eco.time
+	env $(PLANE_ENV) EXTRACT_STAGE=eco EXTRACT_LABEL=eco_after $(OPENROAD) flow/lib/extract_stage.tcl > $(PLANE)/logs/eco_after.log 2>&1 \
+	  || { tail -20 $(PLANE)/logs/eco_after.log; exit 1; }
+	@head -6 $(PLANE)/reports/eco_before.rpt $(PLANE)/reports/eco_after.rpt
 
 $(PLANE)/final.odb $(PLANE)/final.def $(PLANE)/final.v $(PLANE)/final.spef &: $(PLANE)/final.hash
 	$(call TIMED,final,$(PLANE)) env $(PLANE_ENV) $(OPENROAD) flow/lib/final.tcl | tee $(PLANE)/logs/final.log
@@ -261,10 +266,10 @@ $(TOP)/route.hash: $(TOP)/cts.odb FORCE
 	@$(STAMP) $@ $(TOP)/cts.odb flow/lib/top_route.tcl $(TOP_SETUP) $(TOP_SDC_FILES)
 
 $(TOP)/eco.hash: $(TOP)/route.odb FORCE
-	@$(STAMP) $@ $(TOP)/route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/stomp_ispp/eco.tcl $(TOP_SETUP) $(TOP_SDC_FILES)
+	@$(STAMP) $@ $(TOP)/route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/extract_stage.tcl flow/stomp_ispp/eco.tcl $(TOP_SETUP) $(TOP_SDC_FILES)
 
-$(TOP)/final.hash: $(TOP)/route.odb FORCE
-	@$(STAMP) $@ $(TOP)/route.odb flow/lib/top_final.tcl $(TOP_SETUP)
+$(TOP)/final.hash: $(TOP)/eco.odb FORCE
+	@$(STAMP) $@ $(TOP)/eco.odb flow/lib/top_final.tcl $(TOP_SETUP)
 
 $(TOP)/gds.hash: $(TOP)/final.odb FORCE
 	@$(STAMP) $@ $(TOP)/final.def $(PLANE)/final.gds $(PLANE_LEF) flow/lib/top_gds.py
@@ -294,7 +299,12 @@ $(TOP)/route.odb: $(TOP)/route.hash
 	$(call top_stage,route,flow/lib/top_route.tcl)
 
 $(TOP)/eco.odb: $(TOP)/eco.hash
+	env $(TOP_ENV) EXTRACT_STAGE=route EXTRACT_LABEL=eco_before $(OPENROAD) flow/lib/extract_stage.tcl > $(TOP)/logs/eco_before.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/eco_before.log; exit 1; }
 	$(call top_stage,eco,flow/lib/eco.tcl)
+	env $(TOP_ENV) EXTRACT_STAGE=eco EXTRACT_LABEL=eco_after $(OPENROAD) flow/lib/extract_stage.tcl > $(TOP)/logs/eco_after.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/eco_after.log; exit 1; }
+	@head -6 $(TOP)/reports/eco_before.rpt $(TOP)/reports/eco_after.rpt
 
 $(TOP)/final.odb: $(TOP)/final.hash
 	$(call top_stage,final,flow/lib/top_final.tcl)
@@ -328,3 +338,4 @@ check-flat-timing:
 
 check-targets:
 	python3 checks/targets.py
+include flow/handoff.mk

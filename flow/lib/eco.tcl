@@ -1,12 +1,7 @@
-# Engineering change stage, a trial that the final stage does not read
-# Reads the routed database, extracts it at the slow and fast corners, upsizes drivers of pins over
+# Engineering change stage
+# Reads the routed database with its extraction from a session of its own, upsizes drivers of pins over
 # their limits, repairs setup by sizing and hold by buffers with only new and resized cells free to
-# move, and routes the layout again in detail from its global guides, into eco.odb.
-# On the partition (run P9, by its own extraction) it took slew misses from 17 pins to 3, left 16
-# capacitance misses (other pins), setup at -0.57 ns (-0.58 before) and added a recovery miss:
-# the resizer times a net whose cell it has just resized as a net without wire while extracted
-# parasitics are annotated (EST-0027), so its own figures after each change were too good, and
-# the new detailed route moved the wires of paths that it had not touched.
+# move, and routes again only the nets whose pins changed.
 if {$::env(BLOCK) eq "stomp_ispp"} {
   source flow/lib/top_common.tcl
   load_built_stage route
@@ -17,23 +12,18 @@ if {$::env(BLOCK) eq "stomp_ispp"} {
   load_stage route
 }
 source flow/$block/eco.tcl
-source flow/lib/extract.tcl
 set block_db [ord::get_db_block]
 if {[info exists clock_layers]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 } else {
   set_routing_layers -signal $signal_layers
 }
-set_parasitic_estimates
+set_parasitic_estimates global_routing
 
-# Extract the routed wires for each corner and annotate them
-proc annotate_extracted {label} {
-  global build
-  foreach corner {slow fast} {
-    set spef $build/eco_${label}_$corner.spef
-    extract_corner_parasitics $corner $spef
-    read_spef -corner $corner $spef
-  }
+# Annotate the routed wires, extracted before this session
+# Nets changed here are then timed without wire (EST-0027), so sizing is preferred to buffering.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco_before_$corner.spef
 }
 
 # Upsize the drivers of pins over their slew or load limit, in rounds
@@ -161,7 +151,6 @@ proc report_eco {label} {
   puts "eco: $label timing in $report"
 }
 
-annotate_extracted before
 report_eco before
 
 # Repair with the old cells held in place
@@ -172,7 +161,9 @@ foreach inst [$block_db getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-eco_before_repair
+if {[info procs eco_before_repair] ne ""} {
+  eco_before_repair
+}
 set_dont_use $dont_use
 unset_case_analysis [get_ports $held_ports]
 unset_case_analysis [get_pins $held_pins]
@@ -208,32 +199,29 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Count the nets whose pins changed, route them globally, and route every net again in detail
-# The detailed router does not take back its own wires from the database: on a first try it refused
-# wires at macro and port pins (DRT-1010, a non-orthogonal wire), and with those dropped its first pass
-# grew to 185,000 violations. All signal and clock wires are dropped, and the global guides kept.
+# Route again only the nets whose pins changed
+# Their old wires go, the incremental global route gives them guides, and the detailed router keeps
+# every other wire as it is.
 set after [net_signatures]
-set touched 0
+set touched {}
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    incr touched
+    lappend touched $name
   }
 }
-puts "eco: $touched nets changed"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-set dropped 0
-foreach net [$block_db getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+foreach name $touched {
+  set net [$block_db findNet $name]
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr dropped
   }
 }
-puts "eco: $dropped nets' wires dropped"
+puts "eco: [llength $touched] nets changed, their wires dropped"
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Repair any antenna that the new wires made, and route again
 for {set round 0} {$round < 3 && [check_antennas -report_file $build/reports/eco_antennas.rpt] > 0} {incr round} {
-  repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin 30
   detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 set antenna_nets [check_antennas -report_file $build/reports/eco_antennas.rpt]
@@ -244,7 +232,4 @@ filler_placement $fill_cells
 check_placement
 global_connect
 save_stage eco
-
-annotate_extracted after
-report_eco after
 report_hold_buffers

@@ -3,7 +3,7 @@ source flow/lib/common.tcl
 
 set timing_corners {slow fast}
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 
 # Write the layout before extraction, which drops the router's patches
 save_stage final

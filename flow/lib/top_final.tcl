@@ -1,7 +1,7 @@
 # Top final stage
 source flow/lib/top_common.tcl
 
-load_built_stage route
+load_built_stage eco
 set block_db [ord::get_db_block]
 
 # Connect every supply pin, fill cells included, and stop on any left off its net
