@@ -266,6 +266,13 @@ Top logic
      - IEEE 1149.1 TAP with BYPASS, IDCODE and the private MBIST and status
        instructions.
 
+The register file takes the address of a read at the end of its address
+phase and selects the read data from that registered address in the next
+``hclk`` cycle, which is the read's wait state. The status registers of the
+four planes sit along the whole strip, and the ``haddr`` budget leaves only
+half an ``hclk`` cycle after the address phase, which is too short for the
+decode and a read mux of that length.
+
 Transfers between ``hclk`` and ``clk`` are timed synchronously and pass only
 through ``ispp_clk_bridge``, so every partition port is a ``clk`` port and a
 command or auto-increment acts exactly once. Synchronizers, clock gates

@@ -81,7 +81,10 @@ module ispp_ahb_regs #(
   logic [5:0]       irq_enable;
   logic [1:0]       bcm_plane;
   logic             error_tail;
-  logic [1:0]       bcm_wait;
+  logic             read_pending;
+  logic             bcm_wait;
+  logic [9:0]       read_address;
+  logic             read_clk_held;
 
   logic [5:0]       irq_status_next;
   logic [5:0]       irq_enable_next;
@@ -102,6 +105,7 @@ module ispp_ahb_regs #(
   logic             bcm_read;
   logic             clk_unavailable;
   logic             access_error;
+  logic             read_refused;
   logic [31:0]      hclk_word;
   logic [31:0]      clk_word;
   logic [31:0]      read_word;
@@ -109,8 +113,6 @@ module ispp_ahb_regs #(
   logic [2:0][14:0] plane_fail_count;
 
   // Work out the register values after this edge
-  // A read in the address phase right after a write sees the written value,
-  // because hrdata is loaded on the same edge as the register.
   always_comb begin
     irq_status_next  = irq_status;
     irq_enable_next  = irq_enable;
@@ -153,83 +155,64 @@ module ispp_ahb_regs #(
   assign transfer        = hsel & htrans_active & hready & hresetn;
   assign clk_unavailable = ~clk_open | clk_in_reset;
 
-  assign plane_fail_count = level_fail_count[word[3:2]];
-
   always_comb begin
     known        = 1'b1;
     writable     = 1'b0;
     clk_held     = 1'b0;
     bcm_read     = 1'b0;
     write_target = WRITE_NONE;
-    hclk_word    = '0;
-    clk_word     = '0;
 
     casez (word)
-      10'h000: hclk_word = ID_VALUE;
-      10'h001: begin
-        clk_held = 1'b1;
-        clk_word = {21'd0, mbist_done && mbist_fail == 16'd0, mbist_done, mbist_busy, plane_pass, plane_busy};
-      end
+      10'h000, 10'h005: ;
+      10'h001: clk_held = 1'b1;
       10'h002: begin
         writable     = 1'b1;
         write_target = WRITE_IRQ_STATUS;
-        hclk_word    = {26'd0, irq_status_next};
       end
       10'h003: begin
         writable     = 1'b1;
         write_target = WRITE_IRQ_ENABLE;
-        hclk_word    = {26'd0, irq_enable_next};
       end
       10'h004: begin
         writable     = 1'b1;
         clk_held     = 1'b1;
         write_target = WRITE_COMMAND;
       end
-      10'h005: hclk_word = {31'd0, clk_in_reset};
       10'h008: begin
         writable     = 1'b1;
         write_target = WRITE_DAC_START;
-        hclk_word    = {24'd0, dac_start_next};
       end
       10'h009: begin
         writable     = 1'b1;
         write_target = WRITE_DAC_STEP;
-        hclk_word    = {24'd0, dac_step_next};
       end
       10'h00A: begin
         writable     = 1'b1;
         write_target = WRITE_LOOP_LIMIT;
-        hclk_word    = {24'd0, loop_limit_next};
       end
       10'h00B: begin
         writable     = 1'b1;
         write_target = WRITE_LEVEL_MASK;
-        hclk_word    = {29'd0, level_mask_next};
       end
       10'h00C: begin
         writable     = 1'b1;
         write_target = WRITE_PULSE_WIDTH;
-        hclk_word    = {24'd0, pulse_width_next};
       end
       10'h010: begin
         writable     = 1'b1;
         write_target = WRITE_FAIL_LIMIT1;
-        hclk_word    = {17'd0, fail_limit_next[0]};
       end
       10'h011: begin
         writable     = 1'b1;
         write_target = WRITE_FAIL_LIMIT2;
-        hclk_word    = {17'd0, fail_limit_next[1]};
       end
       10'h012: begin
         writable     = 1'b1;
         write_target = WRITE_FAIL_LIMIT3;
-        hclk_word    = {17'd0, fail_limit_next[2]};
       end
       10'h020: begin
         writable     = 1'b1;
         write_target = WRITE_BCM_INDEX;
-        hclk_word    = {22'd0, bcm_plane_next, 1'b0, bcm_entry_next};
       end
       10'h021: begin
         writable     = 1'b1;
@@ -237,24 +220,8 @@ module ispp_ahb_regs #(
         bcm_read     = ~hwrite;
         write_target = WRITE_BCM_DATA;
       end
-      10'b00_0100_??00: begin
-        clk_held = 1'b1;
-        clk_word = {11'd0,
-                    plane_pass[word[3:2]],
-                    plane_busy[word[3:2]],
-                    plane_active_mask[word[3:2]],
-                    plane_dac[word[3:2]],
-                    plane_pulse_count[word[3:2]]};
-      end
-      10'b00_0100_??01,
-      10'b00_0100_??1?: begin
-        clk_held = 1'b1;
-        clk_word = {17'd0, plane_fail_count[word[1:0] - 2'd1]};
-      end
-      10'h060: begin
-        clk_held = 1'b1;
-        clk_word = {14'd0, mbist_busy, mbist_done, mbist_fail};
-      end
+      10'b00_0100_????: clk_held = 1'b1;
+      10'h060: clk_held = 1'b1;
       default: known = 1'b0;
     endcase
   end
@@ -265,20 +232,87 @@ module ispp_ahb_regs #(
                       | (hwrite & ~writable)
                       | (clk_held & clk_unavailable);
 
+  // Hold the address of a read through its wait states
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address  <= '0;
+      read_clk_held <= 1'b0;
+    end else if (transfer && !hwrite) begin
+      read_address  <= word;
+      read_clk_held <= clk_held;
+    end
+  end
+
+  // Select the read data from the held address
+  // Plane status arrives from along the whole strip, so the mux works from
+  // read_address and has a full hclk cycle.
+  assign plane_fail_count = level_fail_count[read_address[3:2]];
+
+  always_comb begin
+    hclk_word = '0;
+    clk_word  = '0;
+
+    casez (read_address)
+      10'h000: hclk_word = ID_VALUE;
+      10'h001: clk_word  = {21'd0, mbist_done && mbist_fail == 16'd0, mbist_done, mbist_busy, plane_pass, plane_busy};
+      10'h002: hclk_word = {26'd0, irq_status};
+      10'h003: hclk_word = {26'd0, irq_enable};
+      10'h005: hclk_word = {31'd0, clk_in_reset};
+      10'h008: hclk_word = {24'd0, dac_start};
+      10'h009: hclk_word = {24'd0, dac_step};
+      10'h00A: hclk_word = {24'd0, loop_limit};
+      10'h00B: hclk_word = {29'd0, level_mask};
+      10'h00C: hclk_word = {24'd0, pulse_width};
+      10'h010: hclk_word = {17'd0, fail_limit[0]};
+      10'h011: hclk_word = {17'd0, fail_limit[1]};
+      10'h012: hclk_word = {17'd0, fail_limit[2]};
+      10'h020: hclk_word = {22'd0, bcm_plane, 1'b0, bcm_entry};
+      10'h021: clk_word  = {17'd0, bcm_word};
+      10'b00_0100_??00: begin
+        clk_word = {11'd0,
+                    plane_pass[read_address[3:2]],
+                    plane_busy[read_address[3:2]],
+                    plane_active_mask[read_address[3:2]],
+                    plane_dac[read_address[3:2]],
+                    plane_pulse_count[read_address[3:2]]};
+      end
+      10'b00_0100_??01,
+      10'b00_0100_??1?: clk_word = {17'd0, plane_fail_count[read_address[1:0] - 2'd1]};
+      10'h060: clk_word = {14'd0, mbist_busy, mbist_done, mbist_fail};
+      default: ;
+    endcase
+  end
+
   // Close the clk-held read data while the clk domain enters reset
   assign read_word = hclk_word | (clk_open ? clk_word : 32'd0);
   assign bcm_word  = clk_open ? bcm_rdata[bcm_plane] : 15'd0;
 
+  // Register the read data
+  // The master samples hrdata only at the end of a read, so the register
+  // follows the selected word in every cycle and needs no enable.
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      hrdata <= '0;
+    end else begin
+      hrdata <= read_word;
+    end
+  end
+
   // Respond
-  // A read of BCM_DATA waits two cycles for the plane's registered map
-  // output. An ERROR takes two cycles, the first with hreadyout low.
+  // Every read waits one cycle for its data and a read of BCM_DATA one more
+  // for the plane's registered map output. A clk-held read is checked again
+  // at its last wait state, because the clk domain may have entered reset
+  // since the address phase. An ERROR takes two cycles, the first with
+  // hreadyout low.
+  assign read_refused = read_clk_held & clk_unavailable;
+
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
       hreadyout     <= 1'b1;
       hresp         <= 1'b0;
-      hrdata        <= '0;
       error_tail    <= 1'b0;
-      bcm_wait      <= '0;
+      read_pending  <= 1'b0;
+      bcm_wait      <= 1'b0;
       write_pending <= WRITE_NONE;
     end else begin
       if (transfer && !access_error && hwrite) begin
@@ -288,21 +322,20 @@ module ispp_ahb_regs #(
       end
 
       if (!hresetn) begin
-        hreadyout  <= 1'b1;
-        hresp      <= 1'b0;
-        hrdata     <= '0;
-        error_tail <= 1'b0;
-        bcm_wait   <= '0;
-      end else if (bcm_wait == 2'd1) begin
-        bcm_wait <= 2'd2;
-      end else if (bcm_wait == 2'd2) begin
-        bcm_wait <= 2'd0;
-        if (clk_unavailable) begin
+        hreadyout    <= 1'b1;
+        hresp        <= 1'b0;
+        error_tail   <= 1'b0;
+        read_pending <= 1'b0;
+        bcm_wait     <= 1'b0;
+      end else if (bcm_wait) begin
+        bcm_wait <= 1'b0;
+      end else if (read_pending) begin
+        read_pending <= 1'b0;
+        if (read_refused) begin
           hresp      <= 1'b1;
           error_tail <= 1'b1;
         end else begin
           hreadyout <= 1'b1;
-          hrdata    <= {17'd0, bcm_word};
         end
       end else if (error_tail) begin
         hreadyout  <= 1'b1;
@@ -310,17 +343,15 @@ module ispp_ahb_regs #(
       end else if (transfer && access_error) begin
         hreadyout  <= 1'b0;
         hresp      <= 1'b1;
-        hrdata     <= '0;
         error_tail <= 1'b1;
-      end else if (transfer && bcm_read) begin
-        hreadyout <= 1'b0;
-        hresp     <= 1'b0;
-        hrdata    <= '0;
-        bcm_wait  <= 2'd1;
+      end else if (transfer && !hwrite) begin
+        hreadyout    <= 1'b0;
+        hresp        <= 1'b0;
+        read_pending <= 1'b1;
+        bcm_wait     <= bcm_read;
       end else begin
         hreadyout <= 1'b1;
         hresp     <= 1'b0;
-        hrdata    <= (transfer && !hwrite) ? read_word : 32'd0;
       end
     end
   end

@@ -59,6 +59,13 @@ module ahb_master
   bit request_at_edge = 0;
   bit request_pending = 0;
 
+  // Check the wait states of a transfer that ended with OKAY
+  function automatic void check_waits(transfer_t item);
+    int expected = ahb_wait_states(item.address, item.write);
+    check(item.waits == expected, $sformatf("%s of 0x%03h took %0d wait states, expected %0d", item.write ? "write" : "read",
+                                            item.address, item.waits, expected));
+  endfunction
+
   // Run transfers back to back. One process runs them, so that each call stays small when Verilator inlines it
   task automatic run(ref transfer_t items[$], input bit select = 1, input bit at_edge = 0);
     request_items = items;
@@ -103,6 +110,7 @@ module ahb_master
           last_end_edge = cycle;
           if (hresp && !error_seen) fail($sformatf("ERROR at 0x%03h without its first cycle", request_items[data_index].address));
           if (!hresp && error_seen) fail($sformatf("ERROR at 0x%03h not completed", request_items[data_index].address));
+          if (!hresp) check_waits(request_items[data_index]);
           error_seen = 0;
         end
 
@@ -193,10 +201,8 @@ module ahb_master
       check(items[0].error == single_expect_error, $sformatf("%s of 0x%03h answered %s, expected %s",
             single_write ? "write" : "read", single_address, items[0].error ? "ERROR" : "OKAY",
             single_expect_error ? "ERROR" : "OKAY"));
-      if (!items[0].error && !single_expect_error)
-        check(items[0].waits == ahb_wait_states(single_address, single_write),
-              $sformatf("%s of 0x%03h took %0d wait states, expected %0d", single_write ? "write" : "read", single_address,
-                        items[0].waits, ahb_wait_states(single_address, single_write)));
+      if (items[0].error)
+        check(items[0].waits == 0, $sformatf("ERROR at 0x%03h came after %0d wait states", single_address, items[0].waits));
       if (single_compare) check_value(items[0].rdata, single_expected, single_what);
       single_pending = 0;
     end

@@ -40,6 +40,12 @@
     check(verify_cycles_max <= VERIFY_CYCLES_MAX, $sformatf("a verify pass took %0d cycles", verify_cycles_max));
     if (verify_cycles_max > 0) $display("FIGURE verify_cycles %0d", verify_cycles_max);
     if (loop_samples > 0) $display("FIGURE loop_cycles %0d", loop_cycles_max);
+
+    // Print the peak-load window
+    progress($sformatf("workload: all four planes verify from %0.1f to %0.1f ns", peak_window_start_ns, peak_window_end_ns));
+    check(peak_window_end_ns - peak_window_start_ns >= 100 * period_ns, "no window of 100 cycles in which all four planes verify");
+    $display("FIGURE peak_start_ns %0.1f", peak_window_start_ns);
+    $display("FIGURE peak_end_ns %0.1f", peak_window_end_ns);
   endtask
 
   // Wait for MBIST
@@ -850,8 +856,7 @@
     program_config_t short_config = make_config('h40, 'h08, 2, 'h7, 'h04, 1, 1, 1);
     program_config_t pulse_config = make_config('h40, 'h08, 4, 'h7, 'hFF, 1, 1, 1);
     bit [3:0] covered;
-    int reads_refused = 0;
-    int reads_answered = 0;
+    logic [11:0] sweep_addresses[2] = '{plane_status_address(2), REG_BCM_DATA};
     longint leave_edge;
     logic [63:0] value;
     transfer_t items[$];
@@ -934,44 +939,79 @@
     for (int plane = 0; plane < PLANES; plane++) check_plane(plane);
     program_planes(4'hF, short_config, 20000, "reset_clk: after resets in a mask-out and a verify pass");
 
-    // Sweep the reset across a BCM_DATA read. The read must answer ERROR when the domain is in reset for the whole
-    // last hclk cycle of the access, and the entry when the access ends before the domain enters reset.
-    progress("reset_clk: BCM_DATA reads meeting the clk reset");
-    for (int offset = 0; offset < 8; offset++) begin
-      bcm_entry_t item = '{valid: 1, word: 8'(29 * offset + 7), lane: 6'(5 * offset + 2)};
-      longint start_edge;
-      longint distance;
-      string response;
-      ahb.write(REG_BCM_INDEX, 3);
-      ahb.write(REG_BCM_DATA, 32'(item));
-      ahb.write(REG_BCM_INDEX, 3);
-      items = {};
-      items.push_back('{write: 0, address: REG_BCM_DATA, size: 3'b010, wdata: '0, rdata: '0, error: 0, waits: 0, end_edge: 0});
-      fork
-        ahb.run(items);
-        begin
-          @(posedge hclk);
-          start_edge = cycle;
-          wait_edge(start_edge + offset);
-          @(negedge clk);
-          rst_n = 0;
+    // Sweep the clk reset across a clk-held read of each length. The read is refused in its address phase when the
+    // domain is in reset at the edge that ends it, refused after its wait states when the domain is in reset at the
+    // edge that ends the last one, and answered otherwise.
+    foreach (sweep_addresses[kind]) begin
+      logic [11:0] address = sweep_addresses[kind];
+      int waits = ahb_wait_states(address, 0);
+      int outcomes[3] = '{0, 0, 0};
+      string outcome_names[3] = '{"ERROR in the address phase", "ERROR after the wait states", "OKAY"};
+      progress($sformatf("reset_clk: reads of 0x%03h meeting the clk reset", address));
+      for (int offset = 0; offset < 2 * waits + 4; offset++) begin
+        bcm_entry_t item = '{valid: 1, word: 8'(29 * offset + 7), lane: 6'(5 * offset + 2)};
+        logic [31:0] expected;
+        longint start_edge;
+        longint address_edge;
+        longint last_wait_edge;
+        longint end_edge;
+        int outcome;
+
+        // Set up the value to read
+        if (address == REG_BCM_DATA) begin
+          ahb.write(REG_BCM_INDEX, 3);
+          ahb.write(REG_BCM_DATA, 32'(item));
+          ahb.write(REG_BCM_INDEX, 3);
+          expected = 32'(item);
+        end else begin
+          expected = models[2].plane_status();
         end
-      join
-      while (!domain_in_reset) @(posedge clk);
-      wait_cycles(2);
-      @(negedge clk);
-      rst_n = 1;
-      wait_edge(cycle + 4);
-      distance = reset_enter_edge - items[0].end_edge;
-      response = items[0].error ? "ERROR" : "OKAY";
-      progress($sformatf("reset_clk: domain entered reset %0d cycles from the end of the read, answered %s", distance, response));
-      if (distance <= -2) check(items[0].error, "BCM_DATA read ending in the clk reset answered OKAY");
-      if (distance > 0) check(!items[0].error, "BCM_DATA read ending before the clk reset answered ERROR");
-      if (!items[0].error) check_value(items[0].rdata, 32'(item), "BCM_DATA read as the clk reset came");
-      if (items[0].error) reads_refused++;
-      else reads_answered++;
+
+        // Start the read one hclk cycle after the sweep's first edge, so that the reset can meet its address phase
+        items = {};
+        items.push_back('{write: 0, address: address, size: 3'b010, wdata: '0, rdata: '0, error: 0, waits: 0, end_edge: 0});
+        fork
+          begin
+            @(posedge hclk);
+            ahb.run(items);
+          end
+          begin
+            @(posedge hclk);
+            start_edge = cycle;
+            wait_edge(start_edge + offset);
+            @(negedge clk);
+            rst_n = 0;
+          end
+          begin
+            do @(posedge hclk); while (!(hsel && htrans[1] && hready));
+            address_edge = cycle;
+          end
+        join
+        while (!domain_in_reset) @(posedge clk);
+        wait_cycles(2);
+        @(negedge clk);
+        rst_n = 1;
+        wait_edge(cycle + 4);
+
+        // Check the response against the edges
+        last_wait_edge = address_edge + 2 * waits;
+        if (reset_enter_edge <= address_edge) outcome = 0;
+        else if (reset_enter_edge <= last_wait_edge) outcome = 1;
+        else outcome = 2;
+        end_edge = address_edge + ((outcome == 0) ? 4 : 2 * waits + ((outcome == 1) ? 4 : 2));
+        outcomes[outcome]++;
+        progress($sformatf("reset_clk: domain entered reset %0d cycles after the address phase, expected %s",
+                           reset_enter_edge - address_edge, outcome_names[outcome]));
+        check(items[0].error == (outcome < 2), $sformatf("read of 0x%03h answered %s, expected %s", address,
+                                                        items[0].error ? "ERROR" : "OKAY", outcome_names[outcome]));
+        check(items[0].waits == ((outcome == 0) ? 0 : waits), $sformatf("read of 0x%03h took %0d wait states before %s",
+                                                                        address, items[0].waits, outcome_names[outcome]));
+        check(items[0].end_edge == end_edge, $sformatf("read of 0x%03h ended %0d cycles after its address phase, expected %0d",
+                                                       address, items[0].end_edge - address_edge, end_edge - address_edge));
+        if (outcome == 2) check_value(items[0].rdata, expected, $sformatf("read of 0x%03h as the clk reset came", address));
+      end
+      check(outcomes[0] > 0 && outcomes[1] > 0 && outcomes[2] > 0, $sformatf("the sweep over 0x%03h missed an outcome", address));
     end
-    check(reads_refused > 0 && reads_answered > 0, "the sweep did not reach both sides of the reset");
 
     // Test mode hold
     progress("reset_clk: test_mode during a program");
@@ -1042,10 +1082,19 @@
     expect_irq_status(32'h1 << IRQ_REFUSED, "after a refused start");
     while (models[0].pulses < 2) @(posedge clk);
 
-    // Assert hresetn
-    progress("reset_hclk: hresetn low");
-    #(3.3);
-    hresetn = 0;
+    // Assert hresetn in the wait state of a read
+    progress("reset_hclk: hresetn low in the wait state of a read");
+    items.push_back('{write: 0, address: REG_DAC_START, size: 3'b010, wdata: '0, rdata: '0, error: 0, waits: 0, end_edge: 0});
+    fork
+      ahb.run(items);
+      begin
+        do @(posedge hclk); while (!(hsel && htrans[1] && hready));
+        #(3.3);
+        hresetn = 0;
+      end
+    join
+    check(!items[0].error, "read cut by hresetn answered ERROR");
+    items = {};
     ahb.write(REG_DAC_START, 'h99);
     ahb.write(REG_COMMAND, 'h100);
     wait_cycles(16);
