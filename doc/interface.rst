@@ -57,9 +57,12 @@ resets the domain directly.
 rising ``hclk`` edge after the fall and the registers are cleared on the third.
 Its rise takes effect at once, so a transfer whose address phase is in the first
 ``hclk`` cycle after the release is accepted. While ``hresetn`` is low no
-transfer is accepted and ``hreadyout`` is 1. A program operation that is
-running is not disturbed, because each plane copies its parameters and the
-top copies the plane's allowed-fail limits when the command is accepted.
+transfer is accepted. From the first rising ``hclk`` edge that samples
+``hresetn`` low, ``hreadyout`` is 1 and ``hresp`` is 0, so a data phase still
+under way ends on the next edge with OKAY, and the data of a read that ends so
+is undefined. A program operation that is running is not disturbed, because
+each plane copies its parameters and the top copies the plane's allowed-fail
+limits when the command is accepted.
 
 ``trst_n`` puts the TAP into Test-Logic-Reset with IDCODE as the instruction.
 An MBIST run that the TAP started goes on. ``trst_n`` clears the TAP's
@@ -171,6 +174,13 @@ The DAC code of pulse ``n`` (the first is ``n`` = 0) is
 The active-level mask starts as ``LEVEL_MASK``. Bit ``i`` of the mask is
 level ``i + 1``.
 
+The sense request of the first level of a loop is registered on the second
+rising ``clk`` edge after the edge on which ``pbP_pulse`` falls, so one cycle
+with both outputs at 0 lies between them. The sense request of each further
+level in the loop is registered on the tenth edge after the edge that captured
+sense word 255 of the previous pass. Neither latency depends on
+``PULSE_WIDTH``, on gaps in the sense words or on the other planes.
+
 The page buffer starts the sense words of a request no earlier than two
 cycles after ``pbP_sense_req`` and sends all 256 within 2 us. A verify pass
 takes at most 266 cycles from its first sense word to its final fail count.
@@ -230,16 +240,47 @@ AHB-Lite slave
 
 The slave follows AHB-Lite with a 32-bit data bus and a 12-bit address. Only
 word transfers (``hsize`` 010) at word-aligned addresses are accepted.
-``hburst`` and ``hprot`` are not used. Every access completes with no wait
-state except a read of ``BCM_DATA``, which takes two wait states. An ERROR
-response takes two cycles, as AHB-Lite requires, and the access has no effect.
+``hburst`` and ``hprot`` are not used.
 
-ERROR is returned for:
+Writes complete without wait states, and reads wait for their data as in the
+table below. A read returns the value that the register holds at the rising
+``hclk`` edge that ends its last wait state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Wait states
+     - Response
+   * - Write
+     - 0
+     - OKAY
+   * - Read of any register but ``BCM_DATA``
+     - 1
+     - OKAY
+   * - Read of ``BCM_DATA``
+     - 2
+     - OKAY
+   * - Transfer refused in its address phase
+     - 0
+     - ERROR
+   * - Read of a ``clk``-held register refused at its last wait state
+     - as the read
+     - ERROR
+
+An ERROR response takes two cycles, as AHB-Lite requires, the first with
+``hreadyout`` at 0, and the access has no effect. A transfer is refused in its
+address phase for:
 
 - an address that no register uses,
 - a transfer that is not a word or not aligned,
 - a write to a read-only register,
 - an access to a ``clk``-held register while the ``clk`` domain is in reset.
+
+A read of a ``clk``-held register that passed its address phase is refused at
+its last wait state if the ``clk`` domain is in reset at the edge that ends
+that wait state. At an ``hclk`` edge the ``clk`` domain counts as in reset
+when it is in reset in the ``clk`` cycle just before or just after that edge.
 
 Registers
 ~~~~~~~~~
@@ -418,6 +459,9 @@ Where requests meet
      - One MBIST run.
    * - MBIST start from either side while MBIST runs
      - Refused; the run goes on.
+   * - A read whose address phase is the data phase of a write to the same
+       register
+     - The read returns the written value.
    * - A write to an ``hclk`` register while ``hresetn`` is low
      - No transfer is accepted.
    * - An access to a ``clk``-held register while the ``clk`` domain is in
@@ -440,6 +484,109 @@ cycles from its start to ``MBIST_STATUS[16]``. While it runs, every
 are lost, and a later program operation loads them again. The fail flags
 are cleared when a run starts.
 
+Results
+~~~~~~~
+
+Each macro has a sticky fail flag at bit ``4P + m``, for macro ``m`` of plane
+``P``. The bit has the same number in ``MBIST_STATUS`` over AHB-Lite and in
+the MBIST_RESULT data register over the TAP.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Plane
+     - Macro
+     - Contents
+   * - 0
+     - 0
+     - ``u_plane0/u_target_w``
+     - Target bits of lanes 0 to 31
+   * - 1
+     - 0
+     - ``u_plane0/u_target_e``
+     - Target bits of lanes 32 to 63
+   * - 2
+     - 0
+     - ``u_plane0/u_inhibit_lo``
+     - Inhibit bits of lanes 0 to 31
+   * - 3
+     - 0
+     - ``u_plane0/u_inhibit_hi``
+     - Inhibit bits of lanes 32 to 63
+   * - 4
+     - 1
+     - ``u_plane1/u_target_w``
+     - Target bits of lanes 0 to 31
+   * - 5
+     - 1
+     - ``u_plane1/u_target_e``
+     - Target bits of lanes 32 to 63
+   * - 6
+     - 1
+     - ``u_plane1/u_inhibit_lo``
+     - Inhibit bits of lanes 0 to 31
+   * - 7
+     - 1
+     - ``u_plane1/u_inhibit_hi``
+     - Inhibit bits of lanes 32 to 63
+   * - 8
+     - 2
+     - ``u_plane2/u_target_w``
+     - Target bits of lanes 0 to 31
+   * - 9
+     - 2
+     - ``u_plane2/u_target_e``
+     - Target bits of lanes 32 to 63
+   * - 10
+     - 2
+     - ``u_plane2/u_inhibit_lo``
+     - Inhibit bits of lanes 0 to 31
+   * - 11
+     - 2
+     - ``u_plane2/u_inhibit_hi``
+     - Inhibit bits of lanes 32 to 63
+   * - 12
+     - 3
+     - ``u_plane3/u_target_w``
+     - Target bits of lanes 0 to 31
+   * - 13
+     - 3
+     - ``u_plane3/u_target_e``
+     - Target bits of lanes 32 to 63
+   * - 14
+     - 3
+     - ``u_plane3/u_inhibit_lo``
+     - Inhibit bits of lanes 0 to 31
+   * - 15
+     - 3
+     - ``u_plane3/u_inhibit_hi``
+     - Inhibit bits of lanes 32 to 63
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - AHB-Lite register and bit
+     - TAP data register and bit
+   * - Fail flag of bit ``b``
+     - ``MBIST_STATUS[b]``
+     - MBIST_RESULT ``[b]``
+   * - Done
+     - ``MBIST_STATUS[16]``, ``STATUS[9]``
+     - MBIST_RESULT ``[16]``, STATUS ``[9]``
+   * - Busy
+     - ``MBIST_STATUS[17]``, ``STATUS[8]``
+     - MBIST_RESULT ``[17]``, STATUS ``[8]``
+   * - Pass (done, with no fail flag)
+     - ``STATUS[10]``
+     - none of its own
+
+The flags are final when done is 1, and they keep their values until the next
+run starts or ``rst_n`` clears them. While a run is under way,
+``MBIST_STATUS[15:0]`` shows the flags found so far, and MBIST_RESULT shows 0
+in their place.
+
 TAP
 ---
 
@@ -459,10 +606,13 @@ TAP
      - out
      - 1 in Shift-IR and Shift-DR, changing on the falling edge of ``tck``.
 
-The TAP controller follows IEEE 1149.1. The instruction register has four
-bits and captures 0001. A new instruction takes effect on the falling edge of
-``tck`` in Update-IR. Test-Logic-Reset selects IDCODE and leaves the rest of
-the block working. Data registers shift least significant bit first.
+The TAP controller follows IEEE 1149.1. The instruction register is four
+bits long and captures 0001 in Capture-IR. A new instruction takes effect on
+the falling edge of ``tck`` in Update-IR. Test-Logic-Reset, reached with
+``tms`` or ``trst_n``, selects IDCODE and leaves the rest of the block
+working. Every data register shifts in at ``tdi`` into its most significant
+bit and out of its least significant bit at ``tdo``. The block drives no
+package pins, so it has no boundary-scan register.
 
 .. list-table::
    :header-rows: 1
@@ -470,27 +620,88 @@ the block working. Data registers shift least significant bit first.
    * - Code
      - Instruction
      - Data register
+     - Length
+     - Captures
    * - 0001
      - IDCODE
-     - 32 bits, captures 0x1A551001
+     - Identification
+     - 32
+     - 0x1A551001
    * - 1000
      - MBIST_START
-     - 1 bit; Update-DR with 1 starts MBIST
+     - Start
+     - 1
+     - 0
    * - 1001
      - MBIST_RESULT
-     - 18 bits, captures {busy, done, fail[15:0]} with fail[0] shifted out
-       first
+     - MBIST result
+     - 18
+     - Busy, done and fail flags
    * - 1010
      - STATUS
-     - 16 bits, captures [3:0] plane busy, [7:4] plane result pass, [8] MBIST
-       busy, [9] MBIST done, [10] ``clk`` domain in reset
-   * - 1111 and every other code
+     - Status
+     - 16
+     - Plane and MBIST status
+   * - 1111
      - BYPASS
-     - 1 bit, captures 0
+     - Bypass
+     - 1
+     - 0
+   * - 0000, 0010 to 0111, 1011 to 1110
+     - Unused
+     - Bypass
+     - 1
+     - 0
+
+An unused code selects the bypass register and acts as BYPASS.
+
+The identification register holds version 0001 in bits [31:28], part number
+0xA551 in [27:12], manufacturer 0x000 in [11:1] and 1 in bit 0.
+
+An Update-DR with 1 in the start register starts MBIST as a write of 1 to
+``COMMAND[8]`` does, and the start is refused in the same cases (see Where
+requests meet). An Update-DR with 0 has no effect.
+
+.. list-table:: MBIST result register
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - Fail flags, bit ``4P + m`` for macro ``m`` of plane ``P`` (see MBIST,
+       Results). 0 while done is 0.
+   * - [16]
+     - MBIST done
+   * - [17]
+     - MBIST busy
+
+.. list-table:: Status register
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [3:0]
+     - Plane busy, bit ``P`` for plane ``P``
+   * - [7:4]
+     - Result pass of each plane's last operation
+   * - [8]
+     - MBIST busy
+   * - [9]
+     - MBIST done
+   * - [10]
+     - ``clk`` domain in reset, as ``RESET_STATUS[0]``
+   * - [15:11]
+     - 0
+
+Bits [9:0] of the status register mean what bits [9:0] of the AHB-Lite
+``STATUS`` register mean. Bit 10 differs, because ``STATUS[10]`` over AHB-Lite
+is the MBIST pass.
 
 The TAP sees ``clk`` status through two-flip-flop synchronizers, so a captured
-value can be up to three ``tck`` cycles old. An MBIST start from the TAP
-reaches the ``clk`` domain within four ``clk`` cycles after Update-DR.
+value can be up to three ``tck`` cycles old. The fail flags are captured
+without a synchronizer, and only while the synchronized done is 1, when they
+no longer change. An MBIST start from the TAP reaches the ``clk`` domain
+within four ``clk`` cycles after Update-DR.
 
 Test ports
 ----------

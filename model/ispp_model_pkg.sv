@@ -13,10 +13,13 @@ package ispp_model_pkg;
 
   // Timing figures of the interface
   localparam int LOOP_CYCLES = 7;
+  localparam int SENSE_AFTER_PULSE = 2;
+  localparam int SENSE_AFTER_PASS = 10;
   localparam int VERIFY_CYCLES_MAX = 266;
   localparam int SENSE_DELAY_MIN = 2;
   localparam int MARCH_OPERATIONS = 10 * WORDS;
   localparam int MBIST_CYCLES_MAX = 2999;
+  localparam int READ_WAIT_STATES = 1;
   localparam int BCM_READ_WAIT_STATES = 2;
 
   // Identification values
@@ -134,7 +137,8 @@ package ispp_model_pkg;
   endfunction
 
   function automatic int ahb_wait_states(logic [11:0] address, bit write);
-    return (!write && address == REG_BCM_DATA) ? BCM_READ_WAIT_STATES : 0;
+    if (write) return 0;
+    return (address == REG_BCM_DATA) ? BCM_READ_WAIT_STATES : READ_WAIT_STATES;
   endfunction
 
   function automatic logic [11:0] plane_status_address(int plane);

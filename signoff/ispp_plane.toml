@@ -9,6 +9,8 @@ gds = "build/ispp_plane/final.gds"
 # The partition carries the whole south-going drop, so it is fed only where the top's grid lands, at the
 # north end of each TopMetal1 strap (scripts/supply_sources.tcl writes these lines from the routed database).
 [power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 sources.VDD = [["TopMetal1", 33.15, 668.06], ["TopMetal1", 70.95, 668.06], ["TopMetal1", 108.75, 668.06], ["TopMetal1", 146.55, 668.06], ["TopMetal1", 184.35, 668.06], ["TopMetal1", 222.15, 668.06], ["TopMetal1", 259.95, 668.06], ["TopMetal1", 297.75, 668.06], ["TopMetal1", 335.55, 668.06], ["TopMetal1", 373.35, 668.06], ["TopMetal1", 411.15, 668.06], ["TopMetal1", 448.95, 668.06], ["TopMetal1", 486.75, 668.06], ["TopMetal1", 524.55, 668.06], ["TopMetal1", 562.35, 668.06], ["TopMetal1", 600.15, 668.06], ["TopMetal1", 637.95, 668.06], ["TopMetal1", 675.75, 668.06], ["TopMetal1", 713.55, 668.06], ["TopMetal1", 751.35, 668.06], ["TopMetal1", 789.15, 668.06], ["TopMetal1", 826.95, 668.06], ["TopMetal1", 864.75, 668.06], ["TopMetal1", 902.55, 668.06], ["TopMetal1", 940.35, 668.06], ["TopMetal1", 978.15, 668.06], ["TopMetal1", 1015.95, 668.06], ["TopMetal1", 1053.75, 668.06], ["TopMetal1", 1091.55, 668.06], ["TopMetal1", 1129.35, 668.06], ["TopMetal1", 1167.15, 668.06], ["TopMetal1", 1204.95, 668.06], ["TopMetal1", 1242.75, 668.06], ["TopMetal1", 1280.55, 668.06], ["TopMetal1", 1318.35, 668.06], ["TopMetal1", 1356.15, 668.06], ["TopMetal1", 1393.95, 668.06], ["TopMetal1", 1431.75, 668.06], ["TopMetal1", 1469.55, 668.06], ["TopMetal1", 1507.35, 668.06], ["TopMetal1", 1545.15, 668.06], ["TopMetal1", 1582.95, 668.06], ["TopMetal1", 1620.75, 668.06], ["TopMetal1", 1658.55, 668.06], ["TopMetal1", 1696.35, 668.06], ["TopMetal1", 1734.15, 668.06]]
 sources.VSS = [["TopMetal1", 14.25, 668.06], ["TopMetal1", 52.05, 668.06], ["TopMetal1", 89.85, 668.06], ["TopMetal1", 127.65, 668.06], ["TopMetal1", 165.45, 668.06], ["TopMetal1", 203.25, 668.06], ["TopMetal1", 241.05, 668.06], ["TopMetal1", 278.85, 668.06], ["TopMetal1", 316.65, 668.06], ["TopMetal1", 354.45, 668.06], ["TopMetal1", 392.25, 668.06], ["TopMetal1", 430.05, 668.06], ["TopMetal1", 467.85, 668.06], ["TopMetal1", 505.65, 668.06], ["TopMetal1", 543.45, 668.06], ["TopMetal1", 581.25, 668.06], ["TopMetal1", 619.05, 668.06], ["TopMetal1", 656.85, 668.06], ["TopMetal1", 694.65, 668.06], ["TopMetal1", 732.45, 668.06], ["TopMetal1", 770.25, 668.06], ["TopMetal1", 808.05, 668.06], ["TopMetal1", 845.85, 668.06], ["TopMetal1", 883.65, 668.06], ["TopMetal1", 921.45, 668.06], ["TopMetal1", 959.25, 668.06], ["TopMetal1", 997.05, 668.06], ["TopMetal1", 1034.85, 668.06], ["TopMetal1", 1072.65, 668.06], ["TopMetal1", 1110.45, 668.06], ["TopMetal1", 1148.25, 668.06], ["TopMetal1", 1186.05, 668.06], ["TopMetal1", 1223.85, 668.06], ["TopMetal1", 1261.65, 668.06], ["TopMetal1", 1299.45, 668.06], ["TopMetal1", 1337.25, 668.06], ["TopMetal1", 1375.05, 668.06], ["TopMetal1", 1412.85, 668.06], ["TopMetal1", 1450.65, 668.06], ["TopMetal1", 1488.45, 668.06], ["TopMetal1", 1526.25, 668.06], ["TopMetal1", 1564.05, 668.06], ["TopMetal1", 1601.85, 668.06], ["TopMetal1", 1639.65, 668.06], ["TopMetal1", 1677.45, 668.06], ["TopMetal1", 1715.25, 668.06], ["TopMetal1", 1753.05, 668.06]]
 

@@ -14,6 +14,8 @@ gds = "build/stomp_ispp/final.gds"
 
 # Supply taps, six a rail on the north TopMetal2 straps
 [power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 sources.VDD = [["TopMetal2", 602.2, 833.16], ["TopMetal2", 1806.6, 833.16], ["TopMetal2", 3011.0, 833.16], ["TopMetal2", 4215.4, 833.16], ["TopMetal2", 5419.8, 833.16], ["TopMetal2", 6624.2, 833.16]]
 sources.VSS = [["TopMetal2", 602.2, 818.16], ["TopMetal2", 1806.6, 818.16], ["TopMetal2", 3011.0, 818.16], ["TopMetal2", 4215.4, 818.16], ["TopMetal2", 5419.8, 818.16], ["TopMetal2", 6624.2, 818.16]]
 
@@ -72,7 +74,7 @@ reason = "the pumps' ready is asynchronous and is sampled by two clk flip-flops 
 hold = { scan_en = 0, "u_plane0/scan_in" = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "the flow swaps flops for scan flops and stitches the chains by placement, so equivalence compares function with the scan enable low; plane 0's scan inputs then come from the top segments' end lockup latches instead of the scan_in ports, and with scan_en low they reach only the partition's scan mux inputs, which its own run proves unused"
+reason = "the flow swaps flops for scan flops and stitches the chains by placement, and each chain leaves through a retiming flop beside its scan_out port, so equivalence compares function with the scan enable low; plane 0's scan inputs then come from the top segments' end lockup latches instead of the scan_in ports, and with scan_en low they reach only the partition's scan mux inputs, which its own run proves unused"
 
 # TAP crossings
 [[crossing]]

@@ -38,6 +38,7 @@ package ispp_bench_pkg;
   bcm_entry_t bad_column_map[PLANES][BAD_COLUMNS];
   phase_t phase[PLANES];
   bit request_known[PLANES];
+  bit verifying[PLANES];
   bit page_offered[PLANES] = '{0, 0, 0, 0};
   longint request_edge[PLANES];
   longint last_word_edge[PLANES];
@@ -57,6 +58,8 @@ package ispp_bench_pkg;
   int loop_cycles_max = 0;
   int loop_samples = 0;
   bit measure_figures = 0;
+  real peak_window_start_ns = 0.0;
+  real peak_window_end_ns = 0.0;
   int grants_seen = 0;
   int contested_grants = 0;
 
@@ -217,6 +220,7 @@ package ispp_bench_pkg;
       cells[plane] = new();
       staged_config[plane] = default_config();
       phase[plane] = PHASE_IDLE;
+      verifying[plane] = 0;
       request_known[plane] = 0;
       request_edge[plane] = 0;
       last_word_edge[plane] = 0;
@@ -256,6 +260,7 @@ package ispp_bench_pkg;
     for (int plane = 0; plane < PLANES; plane++) begin
       models[plane].clear();
       phase[plane] = PHASE_IDLE;
+      verifying[plane] = 0;
       request_known[plane] = 0;
       for (int entry = 0; entry < BAD_COLUMNS; entry++) bad_column_map[plane][entry] = '0;
     end

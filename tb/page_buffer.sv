@@ -40,6 +40,7 @@ module page_buffer
   longint pass_first_edge = 0;
   bit pass_open = 0;
   longint pass_last_edge = 0;
+  longint sense_due_edge = -1;
 
   // Mask-out state
   int mask_index = 0;
@@ -61,8 +62,10 @@ module page_buffer
     page_offered[PLANE] = 0;
     cache_index = 0;
     sensing = 0;
+    verifying[PLANE] = 0;
     sense_index = 0;
     pass_open = 0;
+    sense_due_edge = -1;
     mask_index = 0;
     mask_previous = 0;
     pulse_previous = 0;
@@ -116,6 +119,10 @@ module page_buffer
     end else begin
       reset_reported = 0;
 
+      // Mark the verify passes, from a loop's first sense request to its decision
+      if (phase[PLANE] != PHASE_VERIFY) verifying[PLANE] = 0;
+      else if (sense_req) verifying[PLANE] = 1;
+
       // Load the page
       if (cache_ready && (!page_offered[PLANE] || mbist_running))
         fail(name(mbist_running ? "cache_ready is 1 during MBIST" : "cache_ready is 1 with no page load"));
@@ -148,6 +155,16 @@ module page_buffer
         cache_valid <= 0;
         cache_data <= '0;
       end
+
+      // Check the sense request latency
+      if (sense_req && sense_due_edge >= 0) begin
+        checks++;
+        if (cycle - 1 != sense_due_edge)
+          fail(name($sformatf("sense request registered %0d cycles off its due edge", cycle - 1 - sense_due_edge)));
+      end else if (!sense_req && sense_due_edge >= 0 && cycle - 1 >= sense_due_edge) begin
+        fail(name("no sense request on its due edge"));
+      end
+      if (sense_req || (sense_due_edge >= 0 && cycle - 1 >= sense_due_edge)) sense_due_edge = -1;
 
       // Answer a sense request
       if (sense_req) begin
@@ -206,6 +223,8 @@ module page_buffer
               pass_open = 0;
               progress($sformatf("plane %0d operation ends, %s after %0d pulses", PLANE,
                                  models[PLANE].passed ? "pass" : "fail", models[PLANE].pulses));
+            end else begin
+              sense_due_edge = cycle + 1 + SENSE_AFTER_PASS;
             end
           end
         end
@@ -263,6 +282,7 @@ module page_buffer
         if (pulse_length != expected) fail(name($sformatf("pulse of %0d cycles, expected %0d", pulse_length, expected)));
         release_pump = pulse_pump;
         release_countdown = 2;
+        sense_due_edge = cycle - 1 + SENSE_AFTER_PULSE;
       end
       pulse_previous = pulse;
 

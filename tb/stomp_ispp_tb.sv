@@ -191,6 +191,21 @@ module stomp_ispp_tb;
     irq_previous = irq;
   end
 
+  // Find the longest window in which all four planes verify with write-back, the peak load for power
+  real all_verify_since_ns = -1.0;
+
+  always @(negedge clk) begin
+    if (measure_figures && verifying.and() == 1'b1) begin
+      if (all_verify_since_ns < 0.0) all_verify_since_ns = $realtime;
+    end else if (all_verify_since_ns >= 0.0) begin
+      if ($realtime - all_verify_since_ns > peak_window_end_ns - peak_window_start_ns) begin
+        peak_window_start_ns = all_verify_since_ns;
+        peak_window_end_ns = $realtime;
+      end
+      all_verify_since_ns = -1.0;
+    end
+  end
+
   // Stop a run that hangs
   longint watchdog_cycles = 200000;
 

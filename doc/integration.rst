@@ -1,0 +1,252 @@
+Integration notes
+=================
+
+Stomp-ISPP is a hard block for the four-plane MLC NAND die. You place it with
+its south edge along the page buffers of the four planes and its east edge
+toward the high-voltage pumps in the die's corner. Plane 0 is at the west.
+Inside, four copies of the ``ispp_plane`` partition sit in a row along the
+south edge, each above its own page buffer, and a strip of top logic lies
+above them. The port behaviour is given in the Interface specification and
+the design in the Stomp-ISPP specification.
+
+Placement and layers
+--------------------
+
+Place the block in R0. Mirroring it would reverse the bit order of the
+page-buffer pins and the order of the planes.
+
+The block routes signals on Metal1 to TopMetal1 and uses TopMetal2 for its own
+power mesh, which covers the whole outline. Its abstract view is written with
+the occupied layers bloated, so every layer from Metal1 to TopMetal2 is
+blocked over the whole outline and the die routes nothing across the block.
+Wires reach the pins from outside the edges. Inside a partition, signals stay
+on Metal1 to Metal5 and TopMetal1 carries the partition's supply pins, which
+the top's grid lands on from the north.
+
+Pins
+----
+
+Every pin sits on the outline of its edge. The exact position of each pin is
+in the pin-order file of each level (``build/handoff/NAME_pins.tsv``), which
+``make handoff`` writes from the final layout and checks against the
+page-buffer rule below. Its columns are given in the Hand-off views document,
+section Pin order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, in order
+   * - South
+     - Metal2
+     - The 200 page-buffer pins of each plane, directly below the matching
+       pin of that plane's partition. Planes 0 to 3 from west to east.
+   * - East
+     - Metal3
+     - ``pump_ready``, ``pump_req``, ``pump_sel`` and ``pump_dac``, bit 0
+       first, from north to south beside the top strip, 2.52 um apart.
+   * - North
+     - Metal2
+     - From west to east: ``hclk``, ``hresetn``, ``hsel``, ``haddr``,
+       ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hready``,
+       ``hwdata``, ``hrdata``, ``hreadyout``, ``hresp`` and ``irq``, each bus
+       bit 0 first, then ``clk`` at the middle of the edge, then ``rst_n``,
+       ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``,
+       ``test_mode`` and ``scan_en``, and near the east end ``scan_in[7:0]``
+       and ``scan_out[7:0]``, bit 0 first. The pitch is 4.8 um.
+
+The page-buffer pins follow the page buffers' column order. Bit ``k`` of
+``pbP_sense_data``, ``pbP_cache_data`` and ``pbP_mask_data`` form one group of
+three pins, 2.4 um apart and in that order from west to east, centred on
+lane ``k`` of the partition. The groups ascend from lane 0 at the west to lane
+63 at the east, at a pitch of 1/64 of the partition's core width (about
+27.5 um). The eight control pins of the plane sit at the middle of the
+partition, between lanes 31 and 32, 2.4 um apart: ``pbP_sense_valid``,
+``pbP_cache_valid``, ``pbP_cache_ready``, ``pbP_mask_valid``,
+``pbP_sense_req``, ``pbP_sense_level[0]``, ``pbP_sense_level[1]`` and
+``pbP_pulse``. The page buffer's column ``k`` therefore meets its three bits
+of lane ``k`` almost on one vertical line.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source and relation at the pins
+   * - ``clk``
+     - 7.5 ns
+     - The die's main clock. Enters at the middle of the north edge.
+   * - ``hclk``
+     - 15 ns
+     - Divided by two from the source of ``clk``, outside the block. Every
+       rising edge must meet a rising edge of ``clk`` at the pins.
+   * - ``tck``
+     - 50 ns
+     - Asynchronous to the other two.
+
+The constraints create ``clk`` and ``hclk`` on their pins with a rising edge at
+0 and time every path between them as a single-cycle path of 7.5 ns. The block
+delays its own ``hclk`` root until the two arrive together at the crossing
+registers, so deliver both with their rising edges aligned at the pins. Either
+phase of the division can be used, because the block tracks the phase of
+``hclk`` on ``clk``. Keep ``hclk`` running whenever ``clk`` runs, since
+``clk`` events are passed to the register file on ``hclk`` edges.
+
+Port budgets count from the mean clock arrival at the block's registers. The
+Liberty views include the block's clock insertion delay and leave out the
+clock ports' driving cells and source latency, so the die's clock tree is
+timed into them.
+
+Resets
+------
+
+Each clock domain has its own reset, and a reset of one domain leaves the
+others running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Assertion
+     - Release
+   * - ``rst_n``
+     - ``clk``
+     - Any time, for at least four ``clk`` cycles with ``clk`` running
+     - Any time. The domain leaves reset on the third rising ``clk`` edge.
+   * - ``hresetn``
+     - ``hclk``
+     - Any time
+     - On a rising ``hclk`` edge, as AHB-Lite requires. Its recovery and
+       removal are timed.
+   * - ``trst_n``
+     - ``tck``
+     - Any time
+     - With ``tms`` at 1 or with ``tck`` stopped
+
+Start ``clk`` and ``hclk`` with all three resets low. Release ``rst_n`` first
+and then ``hresetn``. Until the ``clk`` domain has left reset
+(``RESET_STATUS[0]`` is 0), an access to a ``clk``-held register gets an ERROR
+response. ``trst_n`` can be released at any point. With ``test_mode`` at 1,
+``rst_n`` resets the ``clk`` domain directly, without its synchronizer.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Each rail has six taps on
+TopMetal2 along the north edge, 20 um wide and 10 um high, centred at 1/12,
+3/12, 5/12, 7/12, 9/12 and 11/12 of the block's width. They lie on the
+northernmost pair of the block's TopMetal2 mesh, with the ``VDD`` taps north of
+the ``VSS`` taps. Note that the ``VDD`` strap of that pair runs across the
+whole width on the same layer, so the die's ``VSS`` connection must reach the
+``VSS`` taps without crossing it.
+
+The specification limits the static IR drop to 2% per rail at 1.25 times the
+peak load, which is 1.6% at the peak load itself. The peak load is the
+window in which all four planes verify with write-back. The block takes the
+whole 1.6% from its taps to its cells, split as 1.0% for the top and 0.6% for
+the partitions. Its runs feed the taps as ideal sources, so any drop in the
+die's grid up to the taps must be budgeted by the die on top of this.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - Function and MBIST
+     - 0
+     - 0
+     - Functional periods
+   * - Scan shift
+     - 1
+     - 1
+     - All three at 50 ns, on one cycle
+   * - Scan capture
+     - 1
+     - 0
+     - Functional periods
+
+While ``test_mode`` is 1, ``pump_req``, every ``pbP_pulse`` and every
+``pbP_sense_req`` are held at 0, so scan never starts a pump, a pulse or a
+sense operation. The other outputs follow the scan data, so the page buffers
+and pumps must not act on them while ``test_mode`` is 1. Keep ``rst_n``,
+``hresetn`` and ``trst_n`` high during shift and capture, because they clear
+the scan flip-flops directly.
+
+Scan
+~~~~
+
+There are eight chains. Chain ``k`` runs from ``scan_in[k]`` through the top's
+segment ``k`` and chain ``k`` of planes 0, 1, 2 and 3 to ``scan_out[k]``. The
+hand-off scan definition of each level (``build/handoff/NAME_scan.txt``)
+gives every chain's length, its cells in order, the clocks it crosses and the
+value at which each test input is held in shift and capture. To load a chain,
+hold ``test_mode`` and ``scan_en`` at 1 and give as many shift cycles as the
+chain's length. Capture with ``scan_en`` at 0 at the functional periods.
+
+MBIST
+~~~~~
+
+MBIST runs in function (``test_mode`` at 0) at 133 MHz, with the ``clk``
+domain out of reset and no program operation running. It takes fewer than
+3,000 ``clk`` cycles, which is 22.5 us or 450 ``tck`` cycles at 20 MHz. The
+bench measures the run as ``bench_mbist_cycles``, and the README's table of
+targets and results gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Over AHB-Lite
+     - Over the TAP, counted from Run-Test/Idle
+   * - Start
+     - Write 0x100 to ``COMMAND``.
+     - Load instruction 1000 (10 ``tck`` cycles), then shift 1 into the
+       start register and pass Update-DR (6 cycles).
+   * - Wait
+     - Wait for ``irq`` with ``IRQ_ENABLE[4]`` at 1, or read
+       ``MBIST_STATUS`` until bit 16 is 1.
+     - Wait 450 ``tck`` cycles, then read MBIST_RESULT until bit 16 is 1.
+   * - Read
+     - ``MBIST_STATUS[15:0]``, 0 for a pass. ``STATUS[10]`` is 1 for a pass.
+     - Load instruction 1001 (10 cycles) and shift the 18-bit result
+       (23 cycles). Bits [15:0] are 0 for a pass.
+
+A start that is refused, because a plane is busy or a run is under way, sets
+``IRQ_STATUS[5]`` and has no other effect. Fail bit ``4P + m`` belongs to
+macro ``m`` of plane ``P``, as listed in the Interface specification, section
+MBIST.
+
+Hand-off
+--------
+
+``make handoff`` writes the views of both levels (GDS, netlist, LEF, Liberty
+and SPEF of each corner, SDC of each mode, scan definition and pin order) into
+``build/handoff`` from the final databases, and lists them with their
+checksums in a manifest. The Hand-off views document gives each file and how
+it is made. It never rebuilds a level, so build the final databases first::
+
+   make ispp_plane-final ispp_plane-views stomp_ispp-final
+   make handoff
+
+To rebuild everything from a clean checkout, run ``make signoff``, which
+takes every level to GDS, runs the sign-off of each level and the project's
+own checks, and takes hours. Then run ``make handoff``.
+
+Open items
+----------
+
+The block is not signed off. The README lists each open item with its figure
+(section Closed and open), and its table of targets and results gives the
+measured figures that this document leaves out, among them the scan chain
+lengths, the MBIST cycle count, the IR drop of each level and the worst
+setup and hold slack.
