@@ -78,19 +78,45 @@ def high_drop(out, source):
     print(f"  python3 checks/targets.py --plane-report {out}/no_ir_report.json --top-report {out}/stomp_ispp_report.json")
 
 
+def swapped_lanes(out, source):
+    """Partition pin order with lanes 20 and 21 of sense, cache and mask swapped."""
+    lines = open(source).read().splitlines(keepends=True)
+    places = {}
+    for number, line in enumerate(lines):
+        fields = line.rstrip("\n").split("\t")
+        for bus in ("pb_sense_data", "pb_cache_data", "pb_mask_data"):
+            for lane in (20, 21):
+                if fields[0] == f"{bus}[{lane}]":
+                    places[(bus, lane)] = (number, fields)
+    if len(places) != 6:
+        sys.exit(f"bad_inputs: {source} does not list lanes 20 and 21 of the partition's page-buffer buses")
+    for bus in ("pb_sense_data", "pb_cache_data", "pb_mask_data"):
+        (west, west_fields), (east, east_fields) = places[(bus, 20)], places[(bus, 21)]
+        lines[west] = "\t".join(west_fields[:3] + east_fields[3:]) + "\n"
+        lines[east] = "\t".join(east_fields[:3] + west_fields[3:]) + "\n"
+    path = os.path.join(out, "ispp_plane_pins_swapped.tsv")
+    open(path, "w").writelines(lines)
+    print(f"wrote {path}: {source} with lanes 20 and 21 in each other's place")
+    print(f"  python3 checks/pin_order.py {path}")
+
+
 def main():
-    makers = {"short_chain": short_chain, "reset_removed": reset_removed, "truncated_spef": truncated_spef, "high_drop": high_drop}
+    makers = {"short_chain": short_chain, "reset_removed": reset_removed, "truncated_spef": truncated_spef, "high_drop": high_drop,
+              "swapped_lanes": swapped_lanes}
     parser = argparse.ArgumentParser(description="Write inputs that each sign-off script must fail on")
     parser.add_argument("kind", choices=sorted(makers) + ["all"])
     parser.add_argument("--out", default="build/checks/bad")
     parser.add_argument("--chains", default="build/ispp_plane/scan_chains.txt",
                         help="the partition's chain definition, which must match the netlist under test")
+    parser.add_argument("--pins", default="build/handoff/ispp_plane_pins.tsv",
+                        help="the partition's hand-off pin order")
     args = parser.parse_args()
     os.chdir(ROOT)
     os.makedirs(args.out, exist_ok=True)
+    sources = {"swapped_lanes": args.pins}
     for name, maker in makers.items():
         if args.kind in (name, "all"):
-            maker(args.out, args.chains)
+            maker(args.out, sources.get(name, args.chains))
 
 
 if __name__ == "__main__":

@@ -37,6 +37,9 @@ step() {
 step ispp_plane_build 5 make ispp_plane-final ispp_plane-views
 step stomp_ispp_build 5 make stomp_ispp-final
 
+# Write the hand-off views of both levels
+step handoff 5 make handoff
+
 # Sign off each level, the partition first
 step ispp_plane_signoff 3 signoff run signoff/ispp_plane.toml -j 8
 step stomp_ispp_signoff 3 signoff run signoff/stomp_ispp.toml -j 8
