@@ -99,7 +99,7 @@ $(PLANE)/gds.hash: $(PLANE)/final.odb FORCE
 	@$(STAMP) $@ $(PLANE)/final.def flow/lib/gds.py
 
 $(PLANE)/views.hash: $(PLANE)/final.odb FORCE
-	@$(STAMP) $@ $(PLANE)/final.odb $(PLANE)/final.spef flow/lib/views.tcl $(PLANE_SETUP) $(PLANE_SDC_FILES)
+	@$(STAMP) $@ $(PLANE)/final.odb $(PLANE)/final.spef $(PLANE)/final_slow.spef $(PLANE)/final_fast.spef flow/lib/views.tcl $(PLANE_SETUP) $(PLANE_SDC_FILES)
 
 $(PLANE)/check.hash: $(PLANE)/floorplan.odb $(PLANE)/place.odb FORCE
 	@$(STAMP) $@ $(PLANE)/floorplan.odb $(PLANE)/place.odb flow/lib/check_floorplan.tcl $(PLANE_SETUP)
@@ -160,7 +160,7 @@ $(PLANE)/eco.odb: $(PLANE)/eco.hash
 	  || { tail -20 $(PLANE)/logs/eco_after.log; exit 1; }
 	@head -6 $(PLANE)/reports/eco_before.rpt $(PLANE)/reports/eco_after.rpt
 
-$(PLANE)/final.odb $(PLANE)/final.def $(PLANE)/final.v $(PLANE)/final.spef &: $(PLANE)/final.hash
+$(PLANE)/final.odb $(PLANE)/final.def $(PLANE)/final.v $(PLANE)/final.spef $(PLANE)/final_slow.spef $(PLANE)/final_fast.spef &: $(PLANE)/final.hash
 	$(call TIMED,final,$(PLANE)) env $(PLANE_ENV) $(OPENROAD) flow/lib/final.tcl | tee $(PLANE)/logs/final.log
 	@cat $(PLANE)/logs/final.time
 	env $(PLANE_ENV) DESIGN_FILE=$(PLANE)/final.odb $(OPENROAD) flow/lib/scan_chains.tcl | tee $(PLANE)/logs/scan_chains.log

@@ -35,8 +35,11 @@ read_constraints
 rename set_driving_cell ""
 rename sdc_set_driving_cell set_driving_cell
 
-# Annotate the stage's parasitics
-set spef $build/$stage.spef
+# Annotate the stage's parasitics, scaled to the view's corner where the stage wrote them
+set spef $build/${stage}_$view.spef
+if {![file exists $spef]} {
+  set spef $build/$stage.spef
+}
 if {[file exists $spef]} {
   read_spef $spef
   puts "views: read $spef"
