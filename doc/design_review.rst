@@ -3,7 +3,9 @@ Design review
 
 Every fault below was shown on a concrete case worked through the plan. Rows
 R1 to R8 were found before design work began, and rows S1 to S5 in a second
-review of the changed architecture. Each fix is part of the Stomp-ISPP
+review of the changed architecture. Row L1 was found by a sign-off run of the
+routed top (run T5) and changed the AHB-Lite read timing after RTL freeze. It
+has not had a review of its own like the rows above, so its review is open. Each fix is part of the Stomp-ISPP
 specification and of the Interface specification. A cover marked open has not
 been run yet.
 
@@ -154,6 +156,19 @@ been run yet.
      - After reset each pump starts in the state that waits for ready low,
        and the low is trusted only after the synchronizer has refilled.
      - The bench run reset_clk.
+   * - L1
+     - high
+     - A read in the address phase must leave ``hrdata`` loaded at the edge
+       that ends it. The ``haddr`` budget leaves half an ``hclk`` cycle, and
+       the decode and the read mux over the four planes' status along the
+       7.2 mm strip did not fit (T5: -1.056 ns from ``haddr[4]`` to
+       ``hrdata[12]`` through 13 cells, 2.2 ns of them in fan-out buffers).
+     - Every read takes one wait state (``BCM_DATA`` keeps two). The address
+       is registered at the end of the address phase, and the read data is
+       selected from it in the next cycle.
+     - The bench checks the wait states of every OKAY transfer, and the run
+       reset_clk sweeps reads of ``PLANE_STATUS`` and ``BCM_DATA`` across
+       the reset. Sign-off setup of the rebuilt top.
 
 The drawn partition outline gives about 46% utilization with the estimated
 cells. This is not a fault, because the outline is set to 52% from the first
