@@ -54,6 +54,7 @@ proc upsize_electrical {} {
   global eco_load_buffer
   set ::eco_buffer_count 0
   set block_db [ord::get_db_block]
+  set buffered_drivers {}
   for {set round 1} {$round <= 4} {incr round} {
     tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
     set drivers {}
@@ -89,6 +90,11 @@ proc upsize_electrical {} {
         dict set stuck $pin 1
         continue
       }
+      # A driver buffered in an earlier round keeps its old net's extracted load, so it is not buffered again
+      if {[dict exists $buffered_drivers [$driver getName]]} {
+        dict set stuck $pin 1
+        continue
+      }
       dict set drivers [$driver getName] $driver
     }
     set resized 0
@@ -108,11 +114,12 @@ proc upsize_electrical {} {
           insert_buffer -buffer_cell $eco_load_buffer -net [get_nets [[$iterm getNet] getName]] \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_load_buffer_$index -net_name eco_load_net_$index
           puts "eco: $name ([[$driver getMaster] getName]) is at its largest size, buffer eco_load_buffer_$index added"
+          dict set buffered_drivers $name 1
           incr buffered
         }
       }
     }
-    puts "eco: electrical round $round, [dict size $drivers] drivers of pins over their limits, $resized upsized, $buffered buffered, [dict size $stuck] pins driven by a macro or port"
+    puts "eco: electrical round $round, [dict size $drivers] drivers of pins over their limits, $resized upsized, $buffered buffered, [dict size $stuck] pins driven by a macro or port or buffered before"
     if {$resized + $buffered == 0} {
       break
     }
