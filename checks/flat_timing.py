@@ -98,6 +98,7 @@ def main():
     results = {}
     faults = []
     latency_lines = []
+    detail_lines = []
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {pool.submit(run_session, mode, corner, inputs, reports, threads): (mode, corner)
                    for mode, corner in sessions}
@@ -123,6 +124,13 @@ def main():
                 faults.append(f"{mode} {corner}: no parasitic annotation count")
             elif inputs["top_spef"][corner] and (annotation[0][2] != "0" or annotation[0][4] != "0"):
                 faults.append(f"{mode} {corner}: {annotation[0][2]} drivers without parasitics and {annotation[0][4]} partly without")
+            details = [re.fullmatch(r"flat_timing: detail (\S+) (\S+) (setup|hold) tns (\S+) failing (\d+) from (\S+) to (\S+)", line)
+                       for line in lines]
+            details = {match.group(3): match.groups()[3:] for match in details if match}
+            if sorted(details) != ["hold", "setup"]:
+                faults.append(f"{mode} {corner}: no total negative slack or worst path reported, see {log_path}")
+            else:
+                detail_lines += [f"detail\t{mode}\t{corner}\t{check}\t" + "\t".join(details[check]) for check in ("setup", "hold")]
             latency_lines += [line for line in lines if re.match(r"flat_timing: (latency|registers) ", line)]
             say(f"{mode:8s} {corner}: setup {setup:+.3f} ns, hold {hold:+.3f} ns ({seconds:.0f} s)")
 
@@ -136,6 +144,8 @@ def main():
                 faults.append(f"{mode} {corner}: setup slack {setup:+.3f} ns")
             if hold < 0:
                 faults.append(f"{mode} {corner}: hold slack {hold:+.3f} ns")
+        for line in detail_lines:
+            summary.write(line + "\n")
         for line in latency_lines:
             summary.write(line.replace("flat_timing: ", "") + "\n")
     print()

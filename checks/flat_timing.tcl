@@ -102,6 +102,19 @@ report_checks -path_delay max -fields {slew cap input_pins} -digits 3 >> $::env(
 report_checks -path_delay min -fields {slew cap input_pins} -digits 3 >> $::env(REPORTS)/${mode}_${corner}_hold.rpt
 puts "flat_timing: result $mode $corner setup [format %.3f [worst_slack -max]] hold [format %.3f [worst_slack -min]]"
 
+# Report each check's total negative slack, failing endpoints and worst path
+foreach {check kind} {setup max hold min} {
+  set paths [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack]
+  set from none
+  set to none
+  if {[llength $paths] > 0} {
+    set path [lindex $paths 0]
+    set from [get_full_name [get_property $path startpoint]]
+    set to [get_full_name [get_property $path endpoint]]
+  }
+  puts "flat_timing: detail $mode $corner $check tns [format %.3f [total_negative_slack -$kind]] failing [sta::endpoint_violation_count $kind] from $from to $to"
+}
+
 # Clock arrival at the registers of each level and inside each partition's clk pin
 # Each pin counts with the midpoint of its early and late arrival, so the derates do not widen the spread.
 proc midpoints {pins} {

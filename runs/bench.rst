@@ -68,11 +68,15 @@ words at the earliest allowed cycle and with gaps before the last word.
 
 The partition's remaining survivors change nothing at the ports under inputs
 that the interface specification allows: ``macro_ren`` stuck at 1 in the MBIST
-compare adds a read during March writes that is never compared, the lead wait
-before the sense request moves ``pbP_sense_req`` by one cycle with no stated
-latency, and ``inhibit_write`` or ``fail_last`` without a reset act for one
-edge into the reset on data that the next page load overwrites. They stay
-listed here as survivors.
+compare adds a read during March writes that is never compared, and
+``inhibit_write`` or ``fail_last`` without a reset act for one edge into the
+reset on data that the next page load overwrites. They stay listed here as
+survivors, and ``doc/verification.rst`` gives the reason for each. A fourth,
+the lead wait before the sense request, moved ``pbP_sense_req`` by one cycle
+while the interface specification stated no latency. The specification now
+states it (the second ``clk`` edge after the pulse falls, the tenth after the
+last sense word of a pass), the page-buffer model checks it to the cycle, and
+the partition's run on P12 caught that mutant (control draw 18 of 20).
 
 The two uncovered branches are the ``default`` arms of the MBIST sequencer's
 and the step controller's state decoders, which no input reaches from reset.

@@ -330,3 +330,98 @@ misses after it.
 
 .. image:: ispp_plane_final.png
    :width: 600
+
+Calibrated estimates and the ECO stage (P11, P12)
+-------------------------------------------------
+
+The misses of P8 came from repairs that saw less wire than the layout has.
+``scripts/wire_calibration.tcl`` now compares both of the flow's estimates
+with the kit's nominal extraction of the same routed netlist. On P7's
+database, for the 300 first signal nets whose pins span over 150 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Raw ratio, extracted to estimated
+     - Ratio with the calibration
+   * - Placement (Steiner trees, the platform's wire RC)
+     - 1.336
+     - 0.997 (capacitance times 1.34)
+   * - Global routes (the platform's layer RC)
+     - 1.259
+     - 0.999 (capacitance times 1.26)
+
+Every stage now scales the estimates' capacitance by these factors, and by
+1.12 and 0.88 at the slow and fast corners as the sign-off's extraction does.
+The nets that func holds constant (``scan_en``, ``bist_en``, the MBIST
+enables of the macros) are released for ``repair_design`` after the tree and
+at global routing too, where before only placement released them.
+
+The ECO stage was rebuilt at the same time (P11, on P7's routed database).
+Its first version extracted the wires in the session that then edited the
+layout. ``extract_parasitics`` drops the router's patches from the database
+in memory, and the detailed router afterwards refused its own wires
+(``DRT-1010``). The stage now extracts in a session of its own
+(``flow/lib/extract_stage.tcl``), reads the SPEF in the edit session, sizes
+the drivers of pins over their limits, repairs setup by sizing and hold by
+buffers with every old cell locked, drops the wires of the changed nets only,
+and routes them incrementally. On P7 it changed 138 nets, the detailed route
+went from 1,644 violations in its first pass to 0, and one antenna round
+followed. The final stage now reads its database.
+
+P12 is the partition built from the floorplan with both changes (the flow of
+commit ddcc8e9, 8 threads). Figures are the flow's own, with the extraction
+scaled as the sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P7 routed, extracted
+     - P11 (P7 after the ECO stage)
+     - P12 global route
+     - P12 routed, extracted
+     - P12 after the ECO stage
+   * - Worst setup
+     - -0.584 ns
+     - +0.120 ns
+     - +0.058 ns (-0.312 before repair)
+     - +0.044 ns
+     - +0.043 ns
+   * - Worst hold
+     - +0.033 ns
+     - +0.053 ns
+     - +0.080 ns
+     - +0.008 ns
+     - +0.036 ns
+   * - Slew, pins over
+     - 17
+     - 0
+     - 0
+     - 2 (``u_verify_engine/_3261_/Y`` and the register it drives)
+     - 0
+   * - Capacitance, pins over
+     - 16
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Design area
+     - 685,522 um2 (at global route)
+     - 686,069 um2
+     - 691,965 um2
+     - --
+     - 692,423 um2
+
+The mask path is no longer among the ten worst setup endpoints at global
+routing, so the fence or repeaters that P8's record proposed were not
+needed. In P12 the ECO stage upsized one driver and added 23 hold buffers,
+changed 50 nets and routed them in 478 s (598 violations in the first pass,
+then 0). Hold buffers take 5.94% of the cell area. Detailed routing took
+2,906 s with one antenna round.
+
+The whole sign-off run on P12 passed slack and electrical at every corner
+and mode. It failed only on the two open-item rows for those checks, which
+then had nothing under them (``nothing fails under the pending row``), so
+the rows were removed.

@@ -126,6 +126,26 @@ Plane partition (``ispp_plane``)
      - 0
      - 688,730 um2 design at global route
      - ``plane_back_end.rst``
+   * - P11, rebuilt ECO stage on P7's routed database
+     - 2ae05a1 flow, scratch build
+     - ECO stage, not taken to GDS
+     - +0.120 (extraction x 1.12, -0.584 before)
+     - 0
+     - +0.053
+     - --
+     - 0
+     - 686,069 um2 design, 10 cells added, 32 resized
+     - ``plane_back_end.rst``
+   * - P12, calibrated estimates, ECO stage in the path to GDS
+     - ddcc8e9
+     - GDS and views, whole sign-off run
+     - slack passes (sign-off); +0.043 (flow)
+     - 0
+     - slack passes (sign-off); +0.036 (flow)
+     - 0
+     - 0
+     - 692,423 um2 design, hold buffers 5.94%
+     - ``plane_back_end.rst``
 
 Top level (``stomp_ispp``)
 --------------------------

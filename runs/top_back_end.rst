@@ -351,5 +351,49 @@ exactly the three registers above on T5, and was not routed.
      - 6.51%
      - 4.94%
 
+Trial of the new top stages (T6)
+--------------------------------
+
+T6 built the top from the floorplan on P7's partition views and the RTL of
+T5, to try the stage changes ahead of the partition's rebuild. It used the
+corner scaling of the wire estimates, but not yet the top's calibration. The
+scan stage put a rising-edge flop (``scan_retime_K``) between each chain's
+last partition and its ``scan_out`` port. The clock-tree stage gave its own
+clock buffer to the two registers that the tree left on a trunk net::
+
+   clock: u_start_ctrl/op_start\[0\]$_DFF_PN0_ on trunk net clknet_3_3_5_clk_regs gets clock_trunk_buffer_0
+   clock: u_pass_decision/count_e5\[9\]$_DFF_PN0_ on trunk net clknet_3_3_5_clk_regs gets clock_trunk_buffer_1
+
+Antenna repair on the detailed routes converged in two rounds of one
+iteration (``route: 0 nets break the antenna rule``). Detailed routing took
+3,059 s at 4 threads. The rebuilt ECO stage then ran on the routed database
+in 1,050 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, the flow's extraction (capacitance x 1.12 at slow, 0.88 at fast)
+     - T6 routed
+     - T6 after the ECO stage
+   * - Worst setup
+     - -0.365 ns (``haddr[4]`` to ``u_ahb_regs/hrdata[12]``)
+     - +0.140 ns
+   * - Worst hold
+     - -0.042 ns
+     - +0.054 ns
+   * - Slew, pins over
+     - 8
+     - 0
+   * - Capacitance, pins over
+     - 15
+     - 0
+
+The stage resized 3 cells for setup and added 53 hold buffers on 59
+endpoints. It also showed a fault of its own: a driver at its largest size
+got a buffer in each of the four electrical rounds, because the driver's
+old net keeps its extracted load, so eleven nets of ``u_clk_bridge`` ended
+with four buffers in a row. A driver is now buffered once only.
+T6 was not signed off.
+
 .. image:: stomp_ispp_final.png
    :width: 800
