@@ -327,8 +327,9 @@ captures sense word 255 in the plane's port register.
        ``op_count_limit`` is 0. A free pump is granted and ``pump_req``
        registered on the same edge. On that edge the plane registers the
        decision and clears the level from its active-level mask if it passed.
-       It then issues the next sense request, ends the operation or starts the
-       next mask-out.
+       It then ends the operation, starts the next mask-out, or registers the
+       next level's sense request three edges later (E10), as the Interface
+       specification states.
 
 When the page buffer sends without gaps, sense word 0 is captured 255 cycles
 before sense word 255. The final count is registered four edges after E0, so a
