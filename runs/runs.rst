@@ -213,6 +213,36 @@ Top level (``stomp_ispp``)
      - 0 (KLayout deck passed)
      - 149,341 um2 of top cells, hold buffers 4.94%
      - ``top_back_end.rst``
+   * - T6, trial of the new top stages on P7's views
+     - stages of ad49c89 without the top's calibration, ECO stage of 2ae05a1, T5's RTL, scratch build
+     - ECO stage, not signed off
+     - +0.140 (flow, extracted; -0.365 before the ECO stage)
+     - 0
+     - +0.054 (flow)
+     - 0
+     - 0
+     - 4,901,968 um2 design
+     - ``top_back_end.rst``
+   * - T7, on P12's views, read wait state
+     - af968bf
+     - GDS, whole sign-off run stopped in DRC
+     - slack passes (sign-off); +0.109 (flow)
+     - 0
+     - slack passes (sign-off); +0.039 (flow)
+     - 0
+     - 0
+     - 4,902,883 um2 design
+     - ``top_back_end.rst``
+   * - T8, T7 with port buffers from the ECO stage
+     - e690132
+     - GDS, whole sign-off run
+     - @@T8SETUP@@
+     - @@T8TNS@@
+     - @@T8HOLD@@
+     - 0
+     - @@T8DRC@@
+     - 4,903,030 um2 design, hold buffers @@T8HB@@
+     - ``top_back_end.rst``
 
 RTL freeze
 ----------
@@ -229,6 +259,17 @@ the partition's mask path is a gate driving round the macro row. A trial fence
 for the register file and the clock bridge under the AHB-Lite pins read
 +0.15 ns on that path after the clock tree (+0.11 ns without it), and was
 dropped when the repair at global routing stopped with ``GRT-0228``.
+
+One change was made after the freeze, in the top's register file only
+(``rtl/ispp_ahb_regs.sv``; the partition's RTL is as frozen). T5's sign-off
+setup report, with the path above still the worst after placement fixes had
+been tried, called for it: every AHB-Lite read now takes one wait state, so
+the read mux works from a registered address in a whole ``hclk`` cycle (row L1
+of the review table, the interface specification's AHB-Lite section). The
+bench checks the new wait states of every transfer, and the top's bench,
+coverage and mutant runs passed on it. The RTL now stands at git tree
+``51ff71a72aaa0838a4b1529ba64288b74b32cac6`` (commit b878a86), from which
+runs P12, T7 and T8 were built. The outlines did not change.
 
 Outlines that the runs used, and that the top's integration takes:
 

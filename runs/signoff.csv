@@ -1,19 +1,21 @@
 name,figure,value
 ispp_plane,bench_loop_cycles,7
 ispp_plane,bench_mbist_cycles,2582
+ispp_plane,bench_peak_end_ns,19518.8
+ispp_plane,bench_peak_start_ns,13856.2
 ispp_plane,bench_verify_cycles,265
-ispp_plane,cell_area_um2,306770
+ispp_plane,cell_area_um2,313528
 ispp_plane,core_area_um2,1.16371e+06
 ispp_plane,die_area_um2,1.18343e+06
 ispp_plane,excepted_endpoints,0
 ispp_plane,exceptions,12
-ispp_plane,hold_slack_ns,0.057033
+ispp_plane,hold_slack_ns,0.072516
 ispp_plane,period_ns,7.5
-ispp_plane,power_mw,34.1125
-ispp_plane,setup_slack_ns,-0.49288
+ispp_plane,power_mw,48.0242
+ispp_plane,setup_slack_ns,0.137883
 ispp_plane,synth_cells,13352
-ispp_plane,timed_endpoints,24280
-ispp_plane,wire_length_um,2.15636e+06
+ispp_plane,timed_endpoints,24276
+ispp_plane,wire_length_um,1.93683e+06
 stomp_ispp,bench_loop_cycles,7
 stomp_ispp,bench_mbist_cycles,2582
 stomp_ispp,bench_verify_cycles,265

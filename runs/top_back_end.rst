@@ -395,5 +395,56 @@ old net keeps its extracted load, so eleven nets of ``u_clk_bridge`` ended
 with four buffers in a row. A driver is now buffered once only.
 T6 was not signed off.
 
+The top on the calibrated partition (T7, T8)
+--------------------------------------------
+
+T7 is the top built from synthesis on P12's views, with the AHB-Lite read
+wait state in the RTL (commit b878a86), the top's calibration (1.13 from
+placement, 1.23 from global routes) and the ECO stage in the path to GDS
+(flow of commit af968bf, 10 threads). At global routing the flow's
+estimates read -0.632 ns on the arbiter's paths from the partitions'
+``op_busy`` and -0.162 ns of hold. Extraction of the routed database read
+better, and the ECO stage took care of hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, the flow's extraction
+     - T7 routed
+     - T7 after the ECO stage
+     - T8 after the ECO stage
+   * - Worst setup
+     - +0.094 ns
+     - +0.109 ns
+     - +0.109 ns
+   * - Worst hold
+     - -0.114 ns
+     - +0.039 ns
+     - +0.049 ns
+   * - Slew and capacitance, pins over
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+
+No ``haddr`` path is left among the worst; the worst ``hclk`` endpoint at
+global routing was ``u_ahb_regs/hrdata[13]`` at +0.06 ns, from the
+registered read address. Antenna repair on the detailed routes went from 21
+nets to 2, 1, 1 and 0 in four rounds, so the route stage's limit of four was
+needed. Detailed routing took 2,734 s and the ECO stage 331 s (31 cells
+added, 64 nets rerouted).
+
+T7's first whole sign-off run passed slack, clocks, slew and capacitance at
+every mode and corner, and antenna, and failed on one real item::
+
+   fail port_buffers: 8 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+
+The scan stage had put each retiming flop between the port buffer and the
+``scan_out`` port. The top's ECO settings now give every output port that a
+non-buffer cell drives a port buffer beside the port. That run was stopped
+in its DRC, and T8 is T7 with the ECO stage run again (commit e690132): it
+added the eight buffers and a ninth on ``hrdata[21]``, which a tie cell holds
+at 0 (a buffer that does no harm there), 41 cells in all, and rerouted 84
+nets.
+
 .. image:: stomp_ispp_final.png
    :width: 800
