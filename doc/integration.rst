@@ -239,13 +239,13 @@ it is made. It never rebuilds a level, so build the final databases first::
    make handoff
 
 To rebuild everything from a clean checkout, run ``make signoff``, which
-takes every level to GDS, runs the sign-off of each level and the project's
-own checks, and takes hours. Then run ``make handoff``.
+takes every level to GDS, writes the hand-off views, runs the sign-off of
+each level and the project's own checks, and takes hours.
 
 Open items
 ----------
 
-The block is not signed off. The README lists each open item with its figure
+The block is not released. The README lists each open item with its figure
 (section Closed and open), and its table of targets and results gives the
 measured figures that this document leaves out, among them the scan chain
 lengths, the MBIST cycle count, the IR drop of each level and the worst

@@ -653,29 +653,45 @@ Sizes
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 20 25
+   :widths: 24 19 19 19 19
 
    * - Level
-     - Estimate (instances)
-     - Ceiling
-     - Synthesized
+     - First estimate (placed instances)
+     - Ceiling (logic cells)
+     - Logic cells
+     - Placed instances
    * - ``ispp_plane``, each
      - 14,000
      - 28,000
-     - 12,197 logic cells, 17,358 placed in the routed partition
+     - 12,093
+     - 17,851
    * - ``stomp_ispp`` top logic
      - 13,000
      - 26,000
-     - 3,859 logic cells
+     - 3,759
+     - 9,196
+   * - Whole die
+     - 69,000
+     - --
+     - 52,131
+     - 80,600
 
-The ceiling is twice the estimate and is the cell limit of sign-off at that
-level.
+The measured sizes are those of the signed-off layouts (runs P12 and T8), and
+they replace the first estimates as the plan. The ceiling is the cell limit
+of sign-off at each level. Logic cells exclude the buffers that ABC inserts
+and tie cells. Placed instances are every placed cell but fill, so they
+include the clock trees, repair and hold buffers, tie cells and antenna
+diodes.
 
 The bad-column map is the one size that can be tuned. ``BAD_COLUMNS`` may be
 32 to 128 and starts at 64. Each entry adds 15 flip-flops and an 8-bit word
 comparator. At 64 entries the partition placed 19,425 instances, so
-``BAD_COLUMNS`` is 36, which placed 13,745 and came nearest the estimate of
-14,000 once the clock tree is added. The routed partition has 17,358
-instances (run P7), because hold repair, tie cells, port buffers and the
-clock tree added more than expected, so it is 24% over its estimate. The top logic is
-70% under its estimate. Logic cells exclude the buffers that ABC inserts.
+``BAD_COLUMNS`` is 36, which placed 13,745 before the clock tree and came
+nearest the estimate. The routed partition has 17,851 placed instances, 28%
+over the estimate, because the clock tree, hold repair (1,139 buffers), port
+buffers, tie cells and the repairs for the extracted wire loads were not in
+it. The top logic synthesizes to 3,759 logic cells, 71% under its estimate,
+and places 9,196 instances once its port buffers, the antenna diodes at
+every partition pin, its clock trees and hold repair are added. The whole
+die places 80,600 instances, 17% over the first estimate of 69,000. No
+function was added or removed to move these figures.

@@ -139,9 +139,9 @@ Plane partition (``ispp_plane``)
    * - P12, calibrated estimates, ECO stage in the path to GDS
      - ddcc8e9
      - GDS and views, whole sign-off run
-     - slack passes (sign-off); +0.043 (flow)
+     - +0.138 (sign-off); +0.043 (flow)
      - 0
-     - slack passes (sign-off); +0.036 (flow)
+     - +0.073 (sign-off); +0.036 (flow)
      - 0
      - 0
      - 692,423 um2 design, hold buffers 5.94%
@@ -236,12 +236,12 @@ Top level (``stomp_ispp``)
    * - T8, T7 with port buffers from the ECO stage
      - e690132
      - GDS, whole sign-off run
-     - @@T8SETUP@@
-     - @@T8TNS@@
-     - @@T8HOLD@@
+     - +0.297 (sign-off)
      - 0
-     - @@T8DRC@@
-     - 4,903,030 um2 design, hold buffers @@T8HB@@
+     - +0.117 (sign-off, fast)
+     - 0
+     - 0 (KLayout deck passed)
+     - 4,903,030 um2 design, hold buffers 6.89%
      - ``top_back_end.rst``
 
 RTL freeze

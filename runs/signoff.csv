@@ -18,17 +18,19 @@ ispp_plane,timed_endpoints,24276
 ispp_plane,wire_length_um,1.93683e+06
 stomp_ispp,bench_loop_cycles,7
 stomp_ispp,bench_mbist_cycles,2582
+stomp_ispp,bench_peak_end_ns,19518.8
+stomp_ispp,bench_peak_start_ns,13856.2
 stomp_ispp,bench_verify_cycles,265
-stomp_ispp,cell_area_um2,157561
+stomp_ispp,cell_area_um2,169296
 stomp_ispp,core_area_um2,6.03679e+06
 stomp_ispp,die_area_um2,6.09142e+06
-stomp_ispp,excepted_endpoints,4082
+stomp_ispp,excepted_endpoints,4066
 stomp_ispp,exceptions,18
-stomp_ispp,hold_slack_ns,-0.0717
+stomp_ispp,hold_slack_ns,0.116555
 stomp_ispp,max_delays_ns,7.5
 stomp_ispp,period_ns,7.5
-stomp_ispp,power_mw,149.077
-stomp_ispp,setup_slack_ns,-1.0557
-stomp_ispp,synth_cells,4018
-stomp_ispp,timed_endpoints,20915
-stomp_ispp,wire_length_um,1.75336e+06
+stomp_ispp,power_mw,205.305
+stomp_ispp,setup_slack_ns,0.296749
+stomp_ispp,synth_cells,3922
+stomp_ispp,timed_endpoints,21095
+stomp_ispp,wire_length_um,1.79216e+06

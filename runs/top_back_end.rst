@@ -446,5 +446,44 @@ added the eight buffers and a ninth on ``hrdata[21]``, which a tie cell holds
 at 0 (a buffer that does no harm there), 41 cells in all, and rerouted 84
 nets.
 
+T8's whole run with ``--record`` ended ``SIGNOFF PASS stomp_ispp: 30
+passed`` in 5,678 s, the partition's run on P12 (``SIGNOFF PASS``) beside it
+for the ``levels`` item (``runs/signoff_stomp_ispp_t8.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off
+     - T5
+     - T8
+   * - Worst setup, every mode
+     - -1.056 ns
+     - +0.297 ns
+   * - Worst hold
+     - -0.072 ns (slow)
+     - +0.117 ns (fast)
+   * - ``scan_out`` output setup
+     - -0.156 ns
+     - passes
+   * - Slew and capacitance, pins over at slow
+     - 25 and 41
+     - 0 and 0
+   * - Clock slew at typical
+     - 268 ps on 3 pins
+     - passes
+   * - Antenna nets
+     - 1
+     - 0
+   * - IR drop, worst rail
+     - 0.32% (workload average)
+     - 0.378% (peak window, 205.3 mW with the partitions)
+   * - Hold buffers, share of top cell area
+     - 4.94%
+     - 6.89%
+
+Its mutant run caught 30 of 30 and 19 of 20 (control). The survivor,
+``u_plane1.u_bad_column_map.write_q`` without its reset, is open. The
+project's flat timing check on P12 and T8 misses setup by 0.087 ns (README).
+
 .. image:: stomp_ispp_final.png
    :width: 800
