@@ -74,8 +74,9 @@ Mutants
 Sign-off draws 30 mutants over all modules and 20 in control logic at each
 level. A survivor either gets a test at the ports or is listed here with the
 reason that no port can show it under the inputs that the Interface
-specification allows. With the default draw the top has no survivor, and the
-partition has the three below.
+specification allows. With the default draw the partition has the first
+three below. The top's draw on the final RTL (run T8) has the fourth, in a
+partition copy.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +97,8 @@ partition has the three below.
      - It stays 1 for one edge into the reset, while the fail counter that
        reads it is held in reset, and ``rst_n`` must stay low for at least
        four cycles.
+   * - ``write_q`` without its reset in ``ispp_bad_column_map`` (plane 1)
+     - A configuration write that was due when ``rst_n`` came keeps
+       ``write_q`` at 1 through the reset, while the entry index and data
+       registers are reset to 0. On the first edge after the reset it loads
+       0 into entry 0, which the reset had already cleared to 0.

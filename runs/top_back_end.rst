@@ -482,7 +482,9 @@ for the ``levels`` item (``runs/signoff_stomp_ispp_t8.txt``):
      - 6.89%
 
 Its mutant run caught 30 of 30 and 19 of 20 (control). The survivor,
-``u_plane1.u_bad_column_map.write_q`` without its reset, is open. The
+``u_plane1.u_bad_column_map.write_q`` without its reset, can only load 0
+into entry 0, which the reset has cleared, and ``doc/verification.rst``
+lists it with that reason. The
 project's flat timing check on P12 and T8 misses setup by 0.087 ns (README).
 
 .. image:: stomp_ispp_final.png

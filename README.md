@@ -57,7 +57,9 @@ Closed:
   bits and the sense request's latency), constraints, integration guide,
   hand-off views and review table, in `doc/`.
 - Reference model and self-checking bench (ten runs), which pass bench,
-  coverage and mutants at both levels: top 30 of 30 and 19 of 20 mutants,
+  coverage and mutants at both levels: top 30 of 30 and 19 of 20 mutants
+  (the survivor, plane 1's bad-column map with `write_q` never reset, loads
+  0 into an entry that the reset cleared, as `doc/verification.rst` says),
   partition 29 of 30 and 18 of 20, coverage 99.6% / 99.5% (top) and 99.5% /
   99.3% (partition) of lines and branches (T8 and P12).
 - Both levels routed to GDS and signed off in whole runs: P12 `SIGNOFF PASS`,
@@ -100,9 +102,6 @@ Open:
   the hand-off views, has not been run on the current commit; the last one
   was at cda8e3b (P8, T5, 13,010 s).
 - Release 1.0 is not made.
-- A mutant survives in T8's control draw (19 of 20, the bar is 70%): plane
-  1's bad-column map with `write_q` never reset. It needs a better test or a
-  written reason why the ports cannot show it.
 - The review table's row L1 (the AHB-Lite wait state) has had no review of
   its own.
 - Known weaknesses: `bench_verify_cycles` is an upper bound measured at the
