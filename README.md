@@ -96,8 +96,10 @@ Open:
   0.197 ns longer than the view's clk-to-`op_busy` arc. The view's arcs are
   tables of output load only, written with an ideal clk edge, while the top
   drives each partition clk pin through a delay cell with a 0.50 ns slew at
-  slow. The next step is a sharp edge at those pins (a clock buffer after the
-  delay cell) or views written at that slew. Flat hold passes (+0.043 ns).
+  slow. With that slew set to 0.05 ns at plane 2's first clock buffers in a
+  scratch flat timing session, the path read +0.08 ns. The next step is a
+  sharp edge at those pins (a clock buffer after the delay cell) or views
+  written at that slew. Flat hold passes (+0.043 ns).
 - One `make signoff` from a clean checkout at a pinned thread count, with
   the hand-off views, has not been run on the current commit; the last one
   was at cda8e3b (P8, T5, 13,010 s).
