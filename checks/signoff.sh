@@ -1,67 +1,87 @@
 #!/bin/bash
-# Full sign-off run
+# Full sign-off run: build both levels, write the hand-off views, sign off each level with --record,
+# and run the project's own checks. Steps that need nothing of each other run side by side; each
+# step's result and time go to a file, so that a step in the background counts like the others.
+# SIGNOFF_JOBS (default 8) is the cores given to each signoff run; THREADS pins the flow's.
 set -o pipefail
 cd "$(dirname "$0")/.."
 
 logs=build/checks/logs
+jobs=${SIGNOFF_JOBS:-8}
 mkdir -p "$logs"
+rm -f "$logs"/signoff_*.result
 started=$SECONDS
-names=()
-verdicts=()
-times=()
+order=()
 
-# Run one step to its log, print its last lines, and carry on whatever it returns
+# Run one step to its log, print its last lines, and write its verdict and time
 # A sign-off run that ends OPEN exits 0, but it is not signed off, so it counts against the total.
 step() {
   local name=$1
   local lines=$2
   shift 2
   local begin=$SECONDS
+  local verdict
   echo "signoff: $name: $*"
   "$@" > "$logs/signoff_$name.log" 2>&1
   local status=$?
-  tail -n "$lines" "$logs/signoff_$name.log" | sed "s/^/  /"
-  names+=("$name")
-  times+=($((SECONDS - begin)))
   if [[ $status -eq 0 ]] && grep -q '^SIGNOFF OPEN' "$logs/signoff_$name.log"; then
-    verdicts+=(open)
+    verdict=open
   elif [[ $status -eq 0 ]]; then
-    verdicts+=(pass)
+    verdict=pass
   else
-    verdicts+=("FAIL ($status)")
+    verdict="FAIL ($status)"
   fi
-  echo "signoff: $name ${verdicts[-1]} after $((SECONDS - begin)) s, log in $logs/signoff_$name.log"
+  {
+    tail -n "$lines" "$logs/signoff_$name.log" | sed "s/^/  /"
+    echo "signoff: $name $verdict after $((SECONDS - begin)) s, log in $logs/signoff_$name.log"
+  }
+  printf '%s\t%d\n' "$verdict" $((SECONDS - begin)) > "$logs/signoff_$name.result"
 }
 
-# Build the partition, then the top on the partition's own views
+# Name the steps in the order of the summary
+plan() {
+  order+=("$@")
+}
+plan ispp_plane_build ispp_plane_signoff stomp_ispp_build handoff stomp_ispp_signoff \
+  scan_shift_ispp_plane scan_shift_stomp_ispp four_state flat_timing targets
+
+# Build the partition; its sign-off then runs while the top is built on the partition's views
 step ispp_plane_build 5 make ispp_plane-final ispp_plane-views
+step ispp_plane_signoff 3 signoff run signoff/ispp_plane.toml -j "$jobs" --record &
 step stomp_ispp_build 5 make stomp_ispp-final
+wait
 
-# Write the hand-off views of both levels
-step handoff 5 make handoff
+# The top's sign-off reads the partition's report; the hand-off views, the partition's scan shift
+# and the four-state simulation run beside it
+step handoff 5 make handoff &
+step scan_shift_ispp_plane 3 python3 checks/scan_shift.py ispp_plane &
+step four_state 2 checks/four_state.sh &
+step stomp_ispp_signoff 3 signoff run signoff/stomp_ispp.toml -j "$jobs" --record
+wait
 
-# Sign off each level, the partition first
-step ispp_plane_signoff 3 signoff run signoff/ispp_plane.toml -j 8
-step stomp_ispp_signoff 3 signoff run signoff/stomp_ispp.toml -j 8
-
-# Run the project's own checks
-step scan_shift_ispp_plane 3 python3 checks/scan_shift.py ispp_plane
-step scan_shift_stomp_ispp 3 python3 checks/scan_shift.py stomp_ispp
-step four_state 2 checks/four_state.sh
+# Flat timing reads the top's sign-off parasitics, and the targets both reports
+step scan_shift_stomp_ispp 3 python3 checks/scan_shift.py stomp_ispp &
 step flat_timing 14 python3 checks/flat_timing.py --source signoff
+wait
 step targets 30 python3 checks/targets.py
 
-# Summarize
+# Summarize; a step without a result file failed to report
 failed=0
 echo
 printf "%-24s %-10s %8s\n" step result seconds
-for i in "${!names[@]}"; do
-  printf "%-24s %-10s %8d\n" "${names[$i]}" "${verdicts[$i]}" "${times[$i]}"
-  [[ ${verdicts[$i]} == pass ]] || failed=$((failed + 1))
+for name in "${order[@]}"; do
+  if [[ -f $logs/signoff_$name.result ]]; then
+    IFS=$'\t' read -r verdict seconds < "$logs/signoff_$name.result"
+  else
+    verdict="FAIL (no result)"
+    seconds=0
+  fi
+  printf "%-24s %-10s %8d\n" "$name" "$verdict" "$seconds"
+  [[ $verdict == pass ]] || failed=$((failed + 1))
 done
 echo
 if [[ $failed -gt 0 ]]; then
-  echo "signoff: FAIL ($failed of ${#names[@]} steps, $((SECONDS - started)) s in all)"
+  echo "signoff: FAIL ($failed of ${#order[@]} steps, $((SECONDS - started)) s in all)"
   exit 1
 fi
-echo "signoff: PASS (${#names[@]} steps, $((SECONDS - started)) s in all)"
+echo "signoff: PASS (${#order[@]} steps, $((SECONDS - started)) s in all)"

@@ -123,10 +123,16 @@ proc insert_ahead {iterm master name} {
 # Delay each partition's clk pin until its registers meet the top's registers
 # The tree allows only roughly for the views' insertion delay, so each pin is brought to within half a
 # delay cell of the top's mean, which the port budgets count from.
+# Each pin is driven by a clock buffer of its own, and the delay cells go ahead of that buffer. The
+# views' clk-to-output arcs assume a sharp edge at the pin; with the last delay cell's 0.50 ns slew
+# there, the flat arbiter path from a partition's op_busy was 0.2 ns slower than the view said (T8).
+set partition_clock_buffer sg13g2_buf_8
 set delay_master [[ord::get_db] findMaster $partition_delay_cell]
+set pin_buffer_master [[ord::get_db] findMaster $partition_clock_buffer]
 set register_mean [mean_arrival clk $clk_registers]
 foreach name $planes {
-  set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
+  insert_ahead [[[ord::get_db_block] findInst $name] findITerm clk] $pin_buffer_master ${name}_clock_pin_buffer
+  set iterm [[[ord::get_db_block] findInst ${name}_clock_pin_buffer] findITerm A]
   for {set added 0} {$added < 12} {incr added} {
     estimate_parasitics -placement
     set early [expr {$register_mean - [mean_arrival clk [list $name/clk]] - $internal}]
