@@ -79,7 +79,9 @@ unset_case_analysis [get_pins $held_pins]
 repair_design
 read_constraints
 set_propagated_clock [all_clocks]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# No buffer removal here: with the tool's incremental global routing, a removed buffer's route
+# underflowed an edge's usage and stopped the stage (GRT-0229, usage=65535, on the flow of 9325a5e)
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 adopt_fenced_cells
 
 # Allow long moves, as wire buffers along a route over a partition are more than 100 rows from a free row
