@@ -243,6 +243,16 @@ Top level (``stomp_ispp``)
      - 0 (KLayout deck passed)
      - 4,903,030 um2 design, hold buffers 6.89%
      - ``top_back_end.rst``
+   * - T9, a clock buffer at each partition clk pin
+     - 9325a5e, route stage of cd511e1, from T8's placement, 6 threads
+     - GDS, flat check only, not signed off
+     - -0.072 (flow, extracted); flat +0.120
+     - -0.217 (flow)
+     - +0.042 (flow); flat +0.049
+     - 0
+     - 0
+     - --
+     - ``top_back_end.rst``
 
 RTL freeze
 ----------

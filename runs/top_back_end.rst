@@ -487,5 +487,69 @@ into entry 0, which the reset has cleared, and ``doc/verification.rst``
 lists it with that reason. The
 project's flat timing check on P12 and T8 misses setup by 0.087 ns (README).
 
+A sharp clock edge at the partitions' clk pins (T9)
+---------------------------------------------------
+
+The project's flat timing check on P12 and T8 missed setup by 0.087 ns at
+slow, from ``u_plane2/u_step_ctrl/busy`` to ``u_pump_arbiter/pump_dac[10]``.
+The partition's views give clk-to-output arcs as tables of output load only,
+written with an ideal clk edge, while T8 drove each partition's clk pin from
+its last ``sg13g2_dlygate4sd1_1`` delay cell, with a 0.50 ns slew at slow;
+with that slew set to 0.05 ns in a scratch flat session, the path read
++0.08 ns. The clock stage now gives each partition clk pin a clock buffer of
+its own (``sg13g2_buf_8``) and puts the delay cells ahead of it (commit
+9325a5e).
+
+T9 is the top rebuilt from its clock-tree stage on P12's views, in the build
+folder kept between stages, at 6 threads. The balancing loop added 1, 2, 2
+and 1 delay cells ahead of the four buffers (T7: one each) and left the
+partitions' registers -0.032, +0.040, -0.021 and -0.123 ns from the top's
+mean. Setup after the tree was -0.931 ns in the flow's placement estimate
+(T7: -1.080 ns), on the arbiter's paths from the partitions.
+
+The first route stage stopped in the setup repair at global routing::
+
+   0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -1.048 | -369.0 | -17.3 | 52 | u_pass_decision/loop_request\[1\]$_DFF_PN0_/D
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (509, 109) usage=65535 limit=3100
+   Error: top_route.tcl, 82 GRT-0229
+
+A usage of 65535 is an edge's usage gone below zero in the tool's
+incremental global routing, on its first repair move. T7 passed the same
+step with 6 buffers removed. The repair at global routing now runs without
+buffer removal (``-skip_buffer_removal``, commit cd511e1), and then went
+through, from -1.048 to -0.230 ns (-0.349 ns after legalization; T7
+-0.632 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, the flow's extraction
+     - T9 routed
+     - T9 after the ECO stage
+   * - Worst setup
+     - -0.149 ns (``pump_dac[8]``)
+     - -0.072 ns (``pump_dac[8]``)
+   * - Setup TNS
+     - -0.711 ns
+     - -0.217 ns
+   * - Worst hold
+     - -0.078 ns
+     - +0.042 ns
+
+The ECO stage added the nine port buffers, one load buffer and 30 hold
+buffers, upsized 4 cells and rerouted 92 nets (359 s). Its sizing read
++0.185 ns on the extraction from before the stage, but the extraction after
+the stage's reroute reads -0.072 ns: the stage's own setup figure does not
+foresee its reroute. Antenna repair needed two rounds after detailed
+routing (18 nets, then 1). Detailed routing took 1,503 s.
+
+The project's flat timing check on T9's final netlist with the flow's
+nominal extraction of the top (``final.spef``, for both corners) and P12's
+sign-off netlist and parasitics, modes func and capture, read setup
++0.120 ns at slow (worst path ``u_plane0/u_step_ctrl/pump_request`` to
+``pump_dac[8]``) and hold +0.049 ns at fast, where T8 read -0.087 ns with
+the sign-off's parasitics. T9 was not signed off: the build that decides is
+the one from the clean checkout (below).
+
 .. image:: stomp_ispp_final.png
    :width: 800
