@@ -425,3 +425,19 @@ The whole sign-off run on P12 passed slack and electrical at every corner
 and mode. It failed only on the two open-item rows for those checks, which
 then had nothing under them (``nothing fails under the pending row``), so
 the rows were removed.
+
+The partition from a clean checkout (P13)
+-----------------------------------------
+
+P13 is the partition built by one ``make signoff`` in a fresh clone of
+commit 9325a5e (updated to cd511e1 while the partition was being built;
+neither commit changes a file that the partition's stages read), with an
+empty build folder and ``THREADS=8``. The build took 2,418 s (detailed
+routing 1,298 s, ECO stage 408 s). Its final database, netlist, LEF and
+Liberty views are byte for byte those of P12 (the GDS differs in its
+time stamps), so every figure of P12 above stands for P13. Its whole
+sign-off run with ``--record`` ended ``SIGNOFF PASS ispp_plane: 28 passed``
+in 1,523 s, with the same figures (setup +0.138 ns, hold +0.073 ns,
+48.024 mW). ``lock`` was not applicable in that clone, which has no
+specification folder beside it; the release run compares it.
+

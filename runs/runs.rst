@@ -146,6 +146,16 @@ Plane partition (``ispp_plane``)
      - 0
      - 692,423 um2 design, hold buffers 5.94%
      - ``plane_back_end.rst``
+   * - P13, ``make signoff`` from a clean checkout
+     - cd511e1 (started at 9325a5e), 8 threads
+     - GDS and views, whole sign-off run
+     - +0.138 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (KLayout deck passed)
+     - equal to P12
+     - ``plane_back_end.rst``
 
 Top level (``stomp_ispp``)
 --------------------------
