@@ -34,9 +34,9 @@ def level_inputs(level, source):
     return netlist, spefs
 
 
-def run_session(mode, corner, inputs, reports, threads):
+def run_session(mode, corner, inputs, reports, threads, library):
     log_path = os.path.join(reports, f"{mode}_{corner}.log")
-    environment = dict(os.environ, MODE=mode, CORNER=corner, THREADS=str(threads), REPORTS=reports,
+    environment = dict(os.environ, MODE=mode, CORNER=corner, THREADS=str(threads), REPORTS=reports, LIBRARY=library,
                        PLANE_NETLIST=inputs["plane_netlist"], TOP_NETLIST=inputs["top_netlist"],
                        PLANE_SPEF=inputs["plane_spef"][corner], TOP_SPEF=inputs["top_spef"][corner])
     started = time.time()
@@ -59,6 +59,8 @@ def main():
     parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--work", default="build/checks/flat_timing")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--library", choices=["signoff", "kit"], default="signoff",
+                        help="Liberty of the signoff command (the flow platform's copies of the kit's views) or the kit's libs.ref, which the flow uses")
     args = parser.parse_args()
     os.chdir(ROOT)
     started = time.time()
@@ -94,13 +96,13 @@ def main():
     modes = args.modes.split(",")
     sessions = [(mode, corner) for mode in modes for corner in CORNERS]
     threads = max(1, 4 // args.jobs)
-    say(f"{len(sessions)} sessions, {args.jobs} at a time with {threads} threads each")
+    say(f"{len(sessions)} sessions, {args.jobs} at a time with {threads} threads each, {args.library} Liberty")
     results = {}
     faults = []
     latency_lines = []
     detail_lines = []
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(run_session, mode, corner, inputs, reports, threads): (mode, corner)
+        futures = {pool.submit(run_session, mode, corner, inputs, reports, threads, args.library): (mode, corner)
                    for mode, corner in sessions}
         for future, (mode, corner) in futures.items():
             code, lines, log_path, seconds = future.result()

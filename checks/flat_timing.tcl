@@ -7,11 +7,30 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 sta::set_thread_count $::env(THREADS)
 
 # Read cells and macros at the corner
+# LIBRARY=signoff reads the Liberty files that the signoff command times with: the flow platform's copies
+# of the kit's views (standard cells of revision 0.1.3), and the kit's own where the platform has none.
+# LIBRARY=kit reads the kit's libs.ref files (standard cells of revision 0.1.4, with wider pin
+# capacitance ranges), which the flow's own stages use.
 set corner_files {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
 lassign [dict get $corner_files $corner] cell_corner macro_corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+set library $::env(LIBRARY)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+proc view_file {library platform kit_file} {
+  set platform_file $platform/[file tail $kit_file]
+  if {$library eq "signoff" && [file exists $platform_file]} {
+    return $platform_file
+  } elseif {$library ni {signoff kit}} {
+    error "flat_timing: unknown library set $library"
+  }
+  return $kit_file
+}
+set views [list [view_file $library $platform $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]]
 foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+  lappend views [view_file $library $platform $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib]
+}
+foreach view $views {
+  read_liberty $view
+  puts "flat_timing: library $view"
 }
 
 # Link the top with the partition's own netlist inside every copy
