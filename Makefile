@@ -321,14 +321,11 @@ clean:
 FORCE:
 
 # Project sign-off scripts, for what the signoff command does not check
-.PHONY: signoff release check-scan check-four-state check-flat-timing check-targets
+.PHONY: signoff check-scan check-four-state check-flat-timing check-targets
 
+# RELEASE=1 applies the signoff command's release bars to both sign-off runs
 signoff:
 	checks/signoff.sh
-
-# The release bars at both levels, once make signoff has passed with nothing open
-release:
-	checks/release.sh
 
 check-scan:
 	python3 checks/scan_shift.py ispp_plane
