@@ -3,7 +3,8 @@
 # and run the project's own checks. Steps that need nothing of each other run side by side; each
 # step's result and time go to a file, so that a step in the background counts like the others.
 # SIGNOFF_JOBS (default 8) is the cores given to each signoff run; THREADS pins the flow's.
-# RELEASE=1 runs both sign-off runs with the signoff command's release bars, under which an open item fails.
+# RELEASE=1 runs both sign-off runs with the signoff command's release bars, under which an open item fails
+# and the figures are compared with runs/signoff.csv, which a run without it has written (--record).
 set -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,9 +14,9 @@ mkdir -p "$logs"
 rm -f "$logs"/signoff_*.result
 started=$SECONDS
 order=()
-release=()
+bars=(--record)
 if [[ ${RELEASE:-0} == 1 ]]; then
-  release=(--release)
+  bars=(--release)
 fi
 
 # Run one step to its log, print its last lines, and write its verdict and time
@@ -52,7 +53,7 @@ plan ispp_plane_build ispp_plane_signoff stomp_ispp_build handoff stomp_ispp_sig
 
 # Build the partition; its sign-off then runs while the top is built on the partition's views
 step ispp_plane_build 5 make ispp_plane-final ispp_plane-views
-step ispp_plane_signoff 3 signoff run signoff/ispp_plane.toml -j "$jobs" --record "${release[@]}" &
+step ispp_plane_signoff 3 signoff run signoff/ispp_plane.toml -j "$jobs" "${bars[@]}" &
 step stomp_ispp_build 5 make stomp_ispp-final
 wait
 
@@ -61,7 +62,7 @@ wait
 step handoff 5 make handoff &
 step scan_shift_ispp_plane 3 python3 checks/scan_shift.py ispp_plane &
 step four_state 2 checks/four_state.sh &
-step stomp_ispp_signoff 3 signoff run signoff/stomp_ispp.toml -j "$jobs" --record "${release[@]}"
+step stomp_ispp_signoff 3 signoff run signoff/stomp_ispp.toml -j "$jobs" "${bars[@]}"
 wait
 
 # Flat timing reads the top's sign-off parasitics, and the targets both reports
