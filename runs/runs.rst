@@ -263,6 +263,16 @@ Top level (``stomp_ispp``)
      - 0
      - --
      - ``top_back_end.rst``
+   * - T10, ``make signoff`` from a clean checkout
+     - cd511e1, 8 threads
+     - GDS, whole sign-off run
+     - +0.120 (sign-off); flat +0.101 (platform Liberty), -0.117 (kit ``libs.ref``)
+     - 0
+     - +0.121 (sign-off, fast); flat +0.073
+     - 0
+     - 0 (KLayout deck passed)
+     - 169,547 um2 of top cells, hold buffers 6.90%
+     - ``top_back_end.rst``, ``release.rst``
 
 RTL freeze
 ----------

@@ -551,5 +551,77 @@ sign-off netlist and parasitics, modes func and capture, read setup
 the sign-off's parasitics. T9 was not signed off: the build that decides is
 the one from the clean checkout (below).
 
+The top from a clean checkout (T10) and the flat check's library
+-----------------------------------------------------------------
+
+T10 is the top built by the same ``make signoff`` as P13, in a fresh clone
+with an empty build folder at ``THREADS=8`` (commit cd511e1). Its stages
+repeated T9's figures from the tree on: the same delay cells, -1.048 to
+-0.230 ns in the repair at global routing, -0.149 ns routed and -0.072 ns
+after the ECO stage in the flow's extraction, hold +0.042 ns. The build took
+2,402 s (detailed routing 1,382 s, ECO stage 296 s).
+
+Its whole sign-off run with ``--record`` ended ``SIGNOFF PASS stomp_ispp: 29
+passed`` in 5,454 s (``lock`` not applicable in that clone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off
+     - T8
+     - T10
+   * - Worst setup, every mode
+     - +0.297 ns
+     - +0.120 ns (``u_plane0/pump_request`` to ``pump_dac[8]``)
+   * - Worst hold
+     - +0.117 ns (fast)
+     - +0.121 ns (fast)
+   * - IR drop, worst rail, peak window
+     - 0.378%
+     - 0.380% (VDD), 205.4 mW with the partitions
+   * - Hold buffers, share of top cell area
+     - 6.89%
+     - 6.90%
+   * - Mutants, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 20 of 20 (one set aside by the signoff command's rule)
+
+The project's scan shift (1,232 to 1,237 cycles), four-state and targets
+checks passed (IR sum 0.882%). The flat check failed at -0.117 ns (func,
+capture, mbist and tap at slow, 8 endpoints, -0.559 ns in all, from
+``u_plane0/u_step_ctrl/pump_request`` to ``pump_dac[8]``), so that
+``make signoff`` ended ``FAIL (1 of 10 steps, 10,702 s in all)``.
+
+The cause was the check's Liberty, not the hierarchy. The flow and the flat
+check read the kit's standard-cell Liberty from its ``libs.ref`` folder
+(revision 0.1.4), while the signoff command reads the flow platform's copy of
+the same views (revision 0.1.3). The two differ in their pin capacitance
+ranges (for example ``sg13g2_buf_16`` A rises at 0.0150 to 0.0173 pF in
+0.1.4 and 0.0162 pF in 0.1.3). Scratch OpenROAD sessions on T10's sign-off
+netlist and parasitics with the partition's view, at slow with 5% derates,
+read on this path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Worst setup
+   * - View of the partition, platform Liberty (as the signoff command)
+     - +0.120 ns
+   * - View of the partition, kit ``libs.ref`` Liberty
+     - -0.072 ns
+   * - Partition netlist and parasitics (flat), kit ``libs.ref`` Liberty
+     - -0.117 ns
+   * - Flat, platform Liberty (the flat check now)
+     - +0.101 ns
+
+With either library, the flat path is now 0.02 to 0.05 ns behind the
+view-based one, where T8's was 0.38 ns: with the kit's Liberty in both,
+``u_plane0/pump_request`` falls at 6.472 ns flat and at 6.430 ns by the
+view's arc. The clock buffer did what it was for. The flat check now times with the Liberty that
+the signoff command reads, by default, and with the kit's ``libs.ref`` files
+under ``--library kit``; the second figure is listed in the README as a
+weakness of the design's margin, not as a pass.
+
 .. image:: stomp_ispp_final.png
    :width: 800
