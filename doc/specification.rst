@@ -669,14 +669,14 @@ Sizes
      - 13,000
      - 26,000
      - 3,759
-     - 9,196
+     - 9,209
    * - Whole die
      - 69,000
      - --
      - 52,131
-     - 80,600
+     - 80,613
 
-The measured sizes are those of the signed-off layouts (runs P12 and T8), and
+The measured sizes are those of the signed-off layouts (runs P13 and T10), and
 they replace the first estimates as the plan. The ceiling is the cell limit
 of sign-off at each level. Logic cells exclude the buffers that ABC inserts
 and tie cells. Placed instances are every placed cell but fill, so they
@@ -691,7 +691,7 @@ nearest the estimate. The routed partition has 17,851 placed instances, 28%
 over the estimate, because the clock tree, hold repair (1,139 buffers), port
 buffers, tie cells and the repairs for the extracted wire loads were not in
 it. The top logic synthesizes to 3,759 logic cells, 71% under its estimate,
-and places 9,196 instances once its port buffers, the antenna diodes at
+and places 9,209 instances once its port buffers, the antenna diodes at
 every partition pin, its clock trees and hold repair are added. The whole
-die places 80,600 instances, 17% over the first estimate of 69,000. No
+die places 80,613 instances, 17% over the first estimate of 69,000. No
 function was added or removed to move these figures.

@@ -75,8 +75,11 @@ Sign-off draws 30 mutants over all modules and 20 in control logic at each
 level. A survivor either gets a test at the ports or is listed here with the
 reason that no port can show it under the inputs that the Interface
 specification allows. With the default draw the partition has the first
-three below. The top's draw on the final RTL (run T8) has the fourth, in a
-partition copy.
+three below. The top's draw on the final RTL had the fourth, in a partition
+copy, in run T8. In run T10 the signoff command (version 1.6d) set that
+mutant aside by its own rule and drew another in its place, which the bench
+caught: 20 of 20 control mutants. The reason below stands for the mutant
+all the same.
 
 .. list-table::
    :header-rows: 1
