@@ -240,12 +240,21 @@ it is made. It never rebuilds a level, so build the final databases first::
 
 To rebuild everything from a clean checkout, run ``make signoff``, which
 takes every level to GDS, writes the hand-off views, runs the sign-off of
-each level and the project's own checks, and takes hours.
+each level and the project's own checks, and takes hours (10,702 s at
+``THREADS=8`` on 15 cores). ``make signoff RELEASE=1`` then judges the same
+databases under the signoff command's release bars.
 
 Open items
 ----------
 
-The block is not released. The README lists each open item with its figure
+Release 1.0 is the layout of runs P13 and T10, which passed the release
+bars at both levels. The block is timed at sign-off with the flow
+platform's copy of the kit's standard-cell Liberty (revision 0.1.3). With
+the kit's own ``libs.ref`` Liberty (revision 0.1.4, wider pin capacitance
+ranges), the arbiter's path from ``u_plane0/pump_request`` to
+``u_pump_arbiter/pump_dac[8]`` misses setup at slow by 0.072 ns at the top
+and 0.117 ns flat: time the die with the first, or leave that margin. The
+README lists each open item with its figure
 (section Closed and open), and its table of targets and results gives the
 measured figures that this document leaves out, among them the scan chain
 lengths, the MBIST cycle count, the IR drop of each level and the worst
