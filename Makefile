@@ -208,8 +208,9 @@ PLANE_LEF := $(call plane_view,ispp_plane.lef,ispp_plane_interim.lef)
 PLANE_LIB_SLOW := $(call plane_view,ispp_plane_slow.lib,ispp_plane_interim_slow.lib)
 PLANE_LIB_FAST := $(call plane_view,ispp_plane_fast.lib,ispp_plane_interim_fast.lib)
 PLANE_VIEWS := $(PLANE_LEF) $(PLANE_LIB_SLOW) $(PLANE_LIB_FAST)
+PLANE_CLOCK_REPORT := $(PLANE)/reports/final_clock.rpt
 TOP_ENV := BLOCK=stomp_ispp BUILD=$(TOP) SDC=$(TOP_SDC) PLANE_LEF=$(PLANE_LEF) \
-  PLANE_LIB_SLOW=$(PLANE_LIB_SLOW) PLANE_LIB_FAST=$(PLANE_LIB_FAST)
+  PLANE_LIB_SLOW=$(PLANE_LIB_SLOW) PLANE_LIB_FAST=$(PLANE_LIB_FAST) PLANE_CLOCK_REPORT=$(PLANE_CLOCK_REPORT)
 TOP_STAGES := floorplan pdn place_global scan place cts route eco final
 
 .PHONY: stomp_ispp-views $(addprefix stomp_ispp-,$(TOP_STAGES)) stomp_ispp-image
@@ -266,7 +267,7 @@ $(TOP)/route.hash: $(TOP)/cts.odb FORCE
 	@$(STAMP) $@ $(TOP)/cts.odb flow/lib/top_route.tcl $(TOP_SETUP) $(TOP_SDC_FILES)
 
 $(TOP)/eco.hash: $(TOP)/route.odb FORCE
-	@$(STAMP) $@ $(TOP)/route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/extract_stage.tcl flow/stomp_ispp/eco.tcl $(TOP_SETUP) $(TOP_SDC_FILES)
+	@$(STAMP) $@ $(TOP)/route.odb $(PLANE_CLOCK_REPORT) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/extract_stage.tcl flow/stomp_ispp/eco.tcl $(TOP_SETUP) $(TOP_SDC_FILES)
 
 $(TOP)/final.hash: $(TOP)/eco.odb FORCE
 	@$(STAMP) $@ $(TOP)/eco.odb flow/lib/top_final.tcl $(TOP_SETUP)

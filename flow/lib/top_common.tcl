@@ -99,3 +99,90 @@ proc remove_rebuffer_chains {} {
     remove_buffers {*}$chained
   }
 }
+
+# Mean rising clock arrival over a set of clock pins at one corner (slow unless given), in ns
+proc mean_arrival {clock pins {corner slow}} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach name $pins {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    if {[dict exists $times $clock $corner]} {
+      set sum [expr {$sum + [dict get $times $clock $corner]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "clock: no $clock arrival at [llength $pins] pins"
+  }
+  return [expr {$sum / $count * 1e9}]
+}
+
+# The partitions' internal clock latency at slow, midway between the bounds that their slow view gives, in ns
+proc partition_internal_latency {} {
+  set channel [open $::env(PLANE_LIB_SLOW)]
+  set view [read $channel]
+  close $channel
+  set bounds {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $view -> value]} {
+      error "clock: no $kind clock tree path in $::env(PLANE_LIB_SLOW)"
+    }
+    lappend bounds $value
+  }
+  return [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2}]
+}
+
+# Insert a cell ahead of one load pin, in odb, placed a halo and a micron north of the load's instance
+proc insert_ahead {iterm master name} {
+  set block_db [ord::get_db_block]
+  set net [$iterm getNet]
+  set cell [odb::dbInst_create $block_db $master $name]
+  set out [odb::dbNet_create $block_db ${name}_out]
+  $out setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $out
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $out
+  lassign [$iterm getAvgXY] found x y
+  set inst_box [[$iterm getInst] getBBox]
+  $cell setLocation $x [expr {[$inst_box yMax] + round($::partition_halo * 1000) + 1000}]
+  $cell setPlacementStatus PLACED
+}
+
+# Remove a buffer or delay cell from a clock net, its loads moved to the net that drives it
+proc remove_clock_cell {inst} {
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm X] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in
+    }
+  }
+  foreach bterm [$out getBTerms] {
+    error "clock: [$inst getName] drives port [$bterm getName]"
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
+
+# The partitions' mean register clock latency at slow behind their clk pin, from the partition's own
+# report on its extracted final database, in ns. Flat timing counts port budgets from the mean over
+# every register, and the mean lies 0.19 ns after the midpoint of the view's bounds (P14: 2.336
+# against 2.148 ns).
+proc partition_register_latency {} {
+  set report $::env(PLANE_CLOCK_REPORT)
+  if {![file exists $report]} {
+    error "clock: no partition clock report $report; the partition's final stage writes it"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^clock: clk at slow, \d+ registers, mean ([0-9.]+) ns} $text -> mean]} {
+    error "clock: no mean clk latency at slow in $report"
+  }
+  return $mean
+}

@@ -62,25 +62,6 @@ puts "clock: $trunk_buffers clock buffers for registers on trunk nets"
 adopt_fenced_cells
 detailed_placement
 
-# Mean rising clock arrival over a set of clock pins at the slow corner, in ns
-proc mean_arrival {clock pins} {
-  sta::worst_slack_cmd max
-  set sum 0.0
-  set count 0
-  foreach name $pins {
-    set vertex [lindex [[get_pins $name] vertices] 0]
-    set times [::clock_arrival::at_vertex $vertex rise]
-    if {[dict exists $times $clock slow]} {
-      set sum [expr {$sum + [dict get $times $clock slow]}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "clock: no $clock arrival at [llength $pins] pins"
-  }
-  return [expr {$sum / $count * 1e9}]
-}
-
 # Compare the registers with the partitions' clk pins plus their internal latency
 set clock_sinks [::clock_arrival::latencies [::clock_arrival::macros]]
 foreach clock {clk hclk} {
@@ -89,40 +70,13 @@ foreach clock {clk hclk} {
     lappend ${clock}_registers [get_full_name $pin]
   }
 }
-# Read the partitions' internal clock latency from their slow view, midway between its bounds
-set channel [open $::env(PLANE_LIB_SLOW)]
-set view [read $channel]
-close $channel
-set bounds {}
-foreach kind {min max} {
-  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
-  if {![regexp $pattern $view -> value]} {
-    error "clock: no $kind clock tree path in $::env(PLANE_LIB_SLOW)"
-  }
-  lappend bounds $value
-}
-set internal [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2}]
-
-# Insert a cell ahead of one load pin, in odb
-proc insert_ahead {iterm master name} {
-  set block_db [ord::get_db_block]
-  set net [$iterm getNet]
-  set cell [odb::dbInst_create $block_db $master $name]
-  set out [odb::dbNet_create $block_db ${name}_out]
-  $out setSigType CLOCK
-  $iterm disconnect
-  $iterm connect $out
-  [$cell findITerm A] connect $net
-  [$cell findITerm X] connect $out
-  lassign [$iterm getAvgXY] found x y
-  set inst_box [[$iterm getInst] getBBox]
-  $cell setLocation $x [expr {[$inst_box yMax] + round($::partition_halo * 1000) + 1000}]
-  $cell setPlacementStatus PLACED
-}
+set internal [partition_internal_latency]
 
 # Delay each partition's clk pin until its registers meet the top's registers
 # The tree allows only roughly for the views' insertion delay, so each pin is brought to within half a
-# delay cell of the top's mean, which the port budgets count from.
+# delay cell of the top's mean, which the port budgets count from. This is on placement estimates,
+# which read the partitions' long branch slower than its extraction; the ECO stage balances again on
+# the extracted routes (flow/stomp_ispp/eco.tcl).
 # Each pin is driven by a clock buffer of its own, and the delay cells go ahead of that buffer. The
 # views' clk-to-output arcs assume a sharp edge at the pin; with the last delay cell's 0.50 ns slew
 # there, the flat arbiter path from a partition's op_busy was 0.2 ns slower than the view said (T8).
@@ -155,7 +109,10 @@ detailed_placement
 # net ahead of it, clocks them about as early as that pin, and each latch still holds the top's last
 # flop until the falling edge, long after plane 0's first flops have captured. The one buffer drives
 # the 0.9 mm to the latches: T14, with a second buffer among them at the die's west edge, stayed in one
-# detailed routing iteration for over 30 minutes, where T13 with nothing added there did not.
+# detailed routing iteration for over 30 minutes, where T13 with nothing added there did not. Clocked so
+# early, the latches open before the top's last scan flops reach them (T16: up to 1.8 ns borrowed), and
+# the ECO stage puts delay cells ahead of this buffer, as many as even out the slack into the latches
+# and the half cycle from them into plane 0 on the extracted routes.
 set pin_buffer [$block_db findInst [lindex $planes 0]_clock_pin_buffer]
 set pin_net [[$pin_buffer findITerm A] getNet]
 set latch_buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $clock_root_buffer] scan_lockup_clock_buffer]
