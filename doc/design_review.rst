@@ -230,12 +230,16 @@ marked open has not been run yet.
        east end.
      - The arbiter is fenced midway between the outer planes' pump pins, and
        the top's long nets get repeaters every 500 um (runs T11 and T12).
-     - Open: ``make signoff``'s flat checks with both Liberty revisions
-       (``flat_timing`` and ``flat_timing_kit``) and the top's sign-off
-       setup. T16 meets the arbiter's paths but reads 0 ns at sign-off
-       (time borrowed at a scan lockup latch) and -0.059 ns flat at
-       ``pump_dac[5]``, from the skew between the top's registers and the
-       partitions' (run record of T16).
+       The top's ECO stage balances the clock on the extracted routes: the
+       top's delay chains against the partitions' measured register mean,
+       the partitions' clk pins, the ``hclk`` root and the scan lockup
+       latches' clock (run T18).
+     - Open until a clean-checkout ``make signoff`` passes: its flat checks
+       with both Liberty revisions (``flat_timing`` and
+       ``flat_timing_kit``) and the top's sign-off setup of at least
+       +0.120 ns. T16 read 0 ns at sign-off (time borrowed at a latch) and
+       -0.059 ns flat; T18, on T16's routes, reads +0.186 ns at sign-off and
+       +0.126 / +0.127 ns flat (run record of T18).
    * - H3
      - medium
      - The timing summary gives the partition's worst setup as +0.933 ns where

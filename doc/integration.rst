@@ -379,9 +379,9 @@ ranges), the arbiter's path from ``u_plane0/pump_request`` to
 and 0.117 ns flat: time the die with the first, or leave that margin.
 
 Note that release 1.0's layout has the earlier supply taps (section Supply).
-The layouts built since, with the new taps and the pump arbiter midway along
-the strip (runs T13 and T16), are not signed off yet, and their hand-off views
-must not be used until they are. The README lists each open item with its figure
+The layouts built since, with the new taps, the pump arbiter midway along
+the strip and the clock balanced in the ECO stage (runs T13 to T18), are not
+signed off yet, and their hand-off views must not be used until they are. The README lists each open item with its figure
 (section Closed and open), and its table of targets and results gives the
 measured figures that this document leaves out, among them the scan chain
 lengths, the MBIST cycle count, the IR drop of each level and the worst

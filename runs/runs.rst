@@ -323,6 +323,26 @@ Top level (``stomp_ispp``)
      - 0
      - hold buffers 8.52%
      - ``top_back_end.rst``
+   * - T17, clock balanced in the ECO on T16's routes, five latch clock cells
+     - working tree before c89b284, 8 threads
+     - GDS, sign-off's parasitics and slack only, flat check
+     - +0.186 (sign-off, ``pump_dac[5]``); flat +0.127 (platform Liberty), +0.130 (kit)
+     - 0
+     - +0.066 (sign-off, fast); flat +0.066 (platform), +0.005 (kit)
+     - 0
+     - 0 (router; the KLayout deck not run)
+     - hold buffers 7.71%
+     - ``top_back_end.rst``
+   * - T18, as T17 with three latch clock cells
+     - c89b284 (ECO and final stages on T16's routes), 8 threads
+     - GDS, sign-off's parasitics and slack only, flat check
+     - +0.186 (sign-off, ``pump_dac[5]``); flat +0.126 (platform Liberty), +0.127 (kit)
+     - 0
+     - +0.120 (sign-off, fast); flat +0.073 (platform), +0.049 (kit)
+     - 0
+     - 0 (router; the KLayout deck not run)
+     - hold buffers 7.67%
+     - ``top_back_end.rst``
 
 RTL freeze
 ----------

@@ -833,3 +833,95 @@ The repeaters every 500 um also grew the top's cell area from 169,547 um2
 (T10) to 245,124 um2 (T13), and the resizer warns that a spacing below
 1,316 um adds wire delay on its own model (``RSZ-0065``). A longer spacing
 that still breaks the pump outputs' first segment has not been tried.
+
+The clock balanced on the extracted routes (T17, T18)
+-----------------------------------------------------
+
+Reading T16's ECO database (``eco.odb``) once with the placement estimates
+and once with the flow's extraction showed where the skew comes from. On
+the same netlist the estimates put the partitions' clk pins at 4.42 to
+4.60 ns at slow and the extraction at 3.34 to 3.86 ns, while the top's
+register mean moved only from 6.64 to 6.29 ns. The partitions' branch is a
+few long wires between ``buf_16`` stages (0.25 to 0.31 ns a stage), which the
+estimates read slower than the extraction does. The tree stage balances the
+partitions against the top on those estimates, so after routing they run
+early. The partitions' own report on their extracted final database also puts
+their register mean 2.336 ns behind the clk pin at slow, against 2.148 ns, the
+midpoint of the bounds in their timing view, which the tree stage uses.
+
+The ECO stage, which already works on the extraction, now balances the
+clock before its repairs (``eco_balance_clock`` in
+``flow/stomp_ispp/eco.tcl``). It measures everything first and then edits:
+
+- The tree builder's delay chains that lead to the top's registers alone
+  lose as many buffers as bring the top's mean to the partitions' measured
+  mean (the partition's clk pin plus its own reported 2.336 ns). On T16's
+  routes that is 3 of each of 5 chains, 0.306 ns earlier.
+- Each partition's clk pin gains or loses delay cells to within half a cell
+  of the top's new mean: planes 0 and 3 gained one ``dlygate4sd1`` (0.234 ns),
+  planes 1 and 2 lost one.
+- The hclk root gains or loses cells until the worst setup slack of the
+  paths between ``clk`` and ``hclk`` is about equal both ways. A first try
+  that kept ``hclk`` with the bridge's ``clk`` registers instead took two
+  0.596 ns cells out and left the status reads from plane 3 into ``hrdata``
+  at -0.133 ns, so the crossing paths' own slack is the measure. On T16's
+  routes: one cell out, two in, 0.260 ns earlier, about 0.31 ns each way.
+- The segment end latches get ``dlygate4sd3`` cells ahead of their clock
+  buffer. Five would even out the slack into the latches (open edge, without
+  borrowing) and the half cycle from them into plane 0, but each costs about
+  0.27 ns of hold into the latches at fast, where the top's last scan flops
+  launch on the latches' closing edge. The count stops where 0.25 ns of that
+  hold is kept in the flow's extraction.
+
+T17 took five latch cells. Its hold into ``scan_lockup_5_end`` then came from
+the ECO's hold repair alone, and the flat check, with sign-off's parasitics,
+read +0.005 ns there with the kit's Liberty. T18 (commit c89b284) stops at
+three cells, for about 0.33 ns of setup into the latches and 2.17 ns from
+them into plane 0 at slow, and 0.30 ns of hold at fast. Both trials ran the
+ECO and final stages on T16's routed database, with sign-off's parasitics and
+slack checks only, and the flat check on sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T16
+     - T17 (five latch cells)
+     - T18 (three)
+   * - Sign-off setup at slow
+     - 0 ns (borrowed at ``scan_lockup_0_end``)
+     - +0.186 ns (``pump_dac[5]`` output)
+     - +0.186 ns (``pump_dac[5]``); +0.323 ns into ``scan_lockup_7_end``
+   * - Sign-off hold
+     - +0.013 ns (``pb0_mask_data[7]``)
+     - +0.066 ns (into ``scan_lockup_5_end``)
+     - +0.120 ns (``u_mbist_seq``, shift mode)
+   * - Flow's extraction after the ECO, kit Liberty (setup / hold)
+     - 0 / +0.049 ns
+     - +0.131 / +0.037 ns
+     - +0.130 / +0.038 ns
+   * - Flat setup, sign-off's / kit Liberty
+     - -0.059 / -0.059 ns (flow's parasitics)
+     - +0.127 / +0.130 ns
+     - +0.126 / +0.127 ns
+   * - Flat hold, sign-off's / kit Liberty
+     - +0.068 / +0.044 ns (flow's parasitics)
+     - +0.066 / +0.005 ns
+     - +0.073 / +0.049 ns
+   * - Hold buffers, share of top cell area
+     - 8.52%
+     - 7.71%
+     - 7.67%
+
+The worst setup path at both levels of timing is now the pump output
+``pump_dac[5]``, whose port budget (4.1 ns) counts from the mean clock
+arrival. Flat, it reads 0.06 ns less than the top's own sign-off, because the
+partitions' registers still sit a little before the top's on sign-off's
+extraction. The balance rests on the partitions' clock report
+(``reports/final_clock.rpt`` of the partition's build), which the ECO stage's
+stamp now includes.
+
+The trials do not predict a clean build to the picosecond: the tree stage's
+``optimize_mirroring`` mirrored 4,975 cells in T16 and 4,976 in the make
+signoff at 975b80d, from the same placement, so their routes differ. The ECO
+measures each build anew.

@@ -27,20 +27,26 @@ build folder at `THREADS=8` (commit cd511e1, 10,702 s), whose two whole
 sign-off runs passed and wrote `runs/signoff.csv`. The release run then
 rebuilt nothing. The table below gives release 1.0's figures from these runs.
 
-**Release 1.1 has not been reached.** Its changes have landed and been built
-(runs T11 to T16, [record](runs/top_back_end.rst)): taps of both rails that
-reach the north edge on TopMetal2 and an abstract that leaves them open, the
-pump arbiter midway along the strip with repeaters on the long strip nets, a
+**Release 1.1 has not been reached yet.** Its changes have landed and been
+built (runs T11 to T18, [record](runs/top_back_end.rst)): taps of both rails
+that reach the north edge on TopMetal2 and an abstract that leaves them open,
+the pump arbiter midway along the strip with repeaters on the long strip
+nets, a clock balanced on the extracted routes in the top's ECO stage, a
 timing summary that equals sign-off, and bench runs with another slave
 stretching transfers and `hresetn` cutting `BCM_DATA` reads. T13, the first
-clean-checkout `make signoff` with the new grid (commit 3caa7ab), passed DRC,
-LVS, grid and IR (0.556% and 0.390%) but failed sign-off setup by 0.061 ns on
-a scan hop into plane 0 ([excerpt](runs/signoff_stomp_ispp_t13.txt)). T16
-(commit 975b80d) fixes that hop and the flat hold at the scan inputs, but
-reads 0 ns at sign-off (time borrowed at a scan lockup latch) and -0.059 ns
-in the flat check at `pump_dac[5]`, with both Liberty revisions. The cause is
-a skew of 0.3 to 0.7 ns between the top's registers and the partitions',
-and it is the next step. No layout after T10 is signed off.
+clean-checkout `make signoff` with the new grid (commit 3caa7ab), passed
+DRC, LVS, grid and IR (0.556% and 0.390%) but failed sign-off setup by
+0.061 ns on a scan hop into plane 0
+([excerpt](runs/signoff_stomp_ispp_t13.txt)). T16 (commit 975b80d) read 0 ns
+(time borrowed at a scan lockup latch) and -0.059 ns flat, from a skew of
+0.3 to 0.7 ns between the top's registers and the partitions'. T18 (commit
+c89b284, the ECO and final stages on T16's routes) balances the clock on the
+extraction and reads, in sign-off's parasitics and slack checks, setup
++0.186 ns and hold +0.120 ns, and flat setup +0.126 / +0.127 ns and hold
++0.073 / +0.049 ns with the sign-off's and the kit's Liberty. A clean-checkout
+`make signoff` of commit c89b284 (run T19) was running at this writing; its
+partition, P15, is P13's database byte for byte and passed its whole sign-off
+run. No layout after T10 is signed off.
 
 ## Targets and results
 
@@ -130,29 +136,31 @@ Closed:
   and `flow/lib/common.tcl` holds the constraint check and timing summary
   that both levels use.
 - CI (`.ci/run`) passed in a fresh clone with an empty home and no kit
-  variables set: 8 passed, 0 failed, 1,869 s at `CI_JOBS=4` on commit
-  599d728, beside a `make signoff` (and 1,582 s on 3caa7ab); later commits
-  change documents only. The partition's bench with the new cases gave
-  coverage 99.5% / 99.3% and mutants 29 of 30, 18 of 20 in that run.
+  variables set: 8 passed, 0 failed, 1,753 s at `CI_JOBS=4` on commit
+  c89b284, beside a `make signoff` (earlier 1,869 s on 599d728); later
+  commits change documents only. Top bench 15 of 15 items, coverage and
+  mutants pass at both levels in that run.
 
 Open:
 
-- Release 1.1. T16 reads 0 ns at sign-off, where the bar is release 1.0's
-  +0.120 ns, because the scan lockup latches at the top segments' ends, now
-  clocked from plane 0's branch, borrow time; and -0.059 ns in the flat check
-  at `pump_dac[5]` with both Liberty revisions, because the partitions'
-  registers run 0.3 to 0.7 ns before the top's and the flat check counts
-  port budgets from the mean over every register. Sign-off hold is +0.013 ns
-  on `pb0_mask_data[7]` for the same reason. The record gives the diagnosis
-  and the next step (a shallower top tree, and the latches clocked near
-  plane 0's registers). No clean-checkout `make signoff` and no release run
-  has been made of T16's commit.
+- Release 1.1: the clean-checkout `make signoff` of commit c89b284 (T19)
+  and then `make signoff RELEASE=1` on its databases, after which
+  `runs/signoff.csv`, the release record, the timing summary, the picture
+  and this page take its figures. T18's figures come from the ECO and final
+  stages on T16's routed database with sign-off's parasitics and slack
+  checks only; its DRC, LVS, IR and the other checks were not run.
 - Margin against the kit's newer Liberty on release 1.0: T10 reads -0.072 ns
   at the top and -0.117 ns flat with the kit's `libs.ref` files (revision
-  0.1.4) on the arbiter's path; T16 meets that path with both revisions.
-- The top's clock tree is 1.1 ns deeper than T10's (the top's registers at a
-  mean of 6.3 ns at slow), and its cell area grew from 169,547 to
-  245,124 um2 with the repeaters every 500 um; hold buffers are 8.5% of it.
+  0.1.4) on the arbiter's path. T18 reads flat +0.127 ns with them, at
+  `pump_dac[5]`; it is not signed off.
+- The top's clock tree stays deep: the tree builder's delay chains put the
+  top's registers at a mean of 6.3 ns at slow in T16, and the ECO stage takes
+  0.3 ns of it back. The top's cell area grew from 169,547 to 245,124 um2
+  with the repeaters every 500 um; hold buffers are 7.67% of it (T18).
+- The top's clock tree stage is not repeatable to the bit: from one
+  placement, three runs at 8 threads mirrored 4,975, 4,976 and 4,977 cells
+  (`optimize_mirroring`), so a trial on one build does not predict another
+  to the picosecond; the ECO stage measures each build anew.
 - Known weaknesses: `bench_verify_cycles` is an upper bound measured at the
   ports; status from the `clk` domain still reaches `hrdata` within one
   `clk` period; the scan stage puts each retiming flop after its port
