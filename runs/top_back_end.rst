@@ -925,3 +925,149 @@ The trials do not predict a clean build to the picosecond: the tree stage's
 ``optimize_mirroring`` mirrored 4,975 cells in T16 and 4,976 in the make
 signoff at 975b80d, from the same placement, so their routes differ. The ECO
 measures each build anew.
+
+The clean run of release 1.1 (T19) and the clock checks it failed
+-----------------------------------------------------------------
+
+T19 is ``make signoff`` in a fresh clone of commit 2123c37 with an empty
+build folder, ``THREADS=8`` and ``SIGNOFF_JOBS=12`` (console:
+``make_signoff_2123c37.txt``). It passed 11 of its 12 steps in 11,658 s: the
+partition (P15) and its sign-off, the top's build, the hand-off views, both
+scan shifts, the four-state check, both flat checks, the supply taps and the
+targets. The top's sign-off failed one check, ``clocks``, in 9 of its 55
+items (``signoff_stomp_ispp_t19.txt``); every other check passed, DRC and LVS
+among them, with setup +0.186 ns and hold +0.120 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T19 (commit 2123c37)
+     - Figure
+   * - Sign-off setup / hold (top)
+     - +0.186 ns (``pump_dac[5]`` output) / +0.120 ns
+   * - Flat setup, sign-off's / kit Liberty
+     - +0.126 / +0.127 ns
+   * - Flat hold, sign-off's / kit Liberty
+     - +0.073 / +0.049 ns
+   * - IR drop, partition plus top
+     - 0.503% + 0.548% = 1.051% (limit 1.6%)
+   * - Hold buffers (partition / top)
+     - 5.94% / 7.51%
+   * - Flow's extraction after the ECO (kit Liberty)
+     - setup +0.130 ns, hold +0.038 ns
+   * - Failed sign-off items
+     - clock-pin slew at typical 183.8 ps at the eight segment end latches
+       (at most 150 ps), in every mode; port skew at slow 0.511 ns at
+       ``u_pump_arbiter/pump_dac[5]`` (at most 0.5 ns), in func, capture,
+       mbist and tap
+
+Neither item had been run on the ECO stage's clock balance before: T17 and
+T18 were judged by sign-off's parasitics and slack checks only, which is
+where this record went wrong.
+
+The slew. Since T16 one ``buf_16`` beside plane 0's clock pin buffer drives
+the eight latches, and they lie at the die's west edge, 0.88 mm away
+(x = 5.8 to 10.6 um, y = 661 to 692 um). At the end of that wire their clock
+pins see 184 ps at typical. The ECO stage now adds a second ``buf_16``
+among them, 20 um east of the westmost column, which drives only the
+latches, and counts its delay (one chain buffer, 0.102 ns at slow) in the
+number of delay cells ahead of the latches.
+
+The port skew. Sign-off holds each register on a port path to within
+0.5 ns of the mean clock arrival at slow (the block has macros). The tree
+builder's leaf ``clkbuf_leaf_23_clk_regs`` served five of the pump arbiter's
+output registers (x = 4,518 to 4,587 um) and two of the pass decision's
+(x = 5,346 um) from x = 4,788 um, fed through a wire buffer from a branch at
+x = 6,183 um, and reached them at 6.509 ns against a mean of 5.998 ns. Its
+neighbour, ``clkbuf_leaf_32_clk_regs``, reaches the arbiter's other
+registers at 6.207 ns. The ECO stage now finds, before it changes the tree,
+every register on a port path (an input port reaches its data pin, or its
+output reaches an output port, through logic alone) that lies more than
+0.35 ns after the top's mean, and gives such registers new leaves: each a
+copy of a nearby leaf buffer, fed from the same net, with at most eight
+loads, at the registers' centroid. It picks the leaf whose registers lie
+nearest 0.25 ns after the mean, not the mean itself, because these
+registers also capture the planes' pump requests from up to 2.7 mm away.
+Three tries on T19's routes (the ECO and final stages only, then sign-off's
+parasitics, slack, clocks and electrical checks) led there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try on T19's routes
+     - Flow's extraction after the ECO (kit Liberty), setup / hold
+     - Sign-off (parasitics, slack, clocks, electrical)
+   * - 1: each late register moved onto the existing leaf nearest the mean
+     - +0.029 / +0.035 ns; ``u_plane3`` into ``pump_dac[3]``, 0.33 ns lost
+     - not run
+   * - 2: moved onto existing leaves nearest 0.25 ns after the mean
+     - +0.123 / +0.034 ns
+     - clocks pass, setup +0.281 ns, hold +0.120 ns; electrical fails:
+       fanout 16 and 10 on two leaves (at most 8)
+   * - 3: new leaves, copies of ``clkbuf_leaf_32_clk_regs``, five registers each
+       (the stage as committed)
+     - +0.126 / +0.012 ns
+     - all four pass: setup +0.290 ns, hold +0.057 ns
+
+The third try moved ten registers (``pump_dac[0:6]``, ``pump_dac[10]``,
+``pump_sel[1]``, ``pump_sel[3]``) from 0.36 to 0.48 ns after the top's mean
+to about 0.18 ns; its worst setup path is now the plane 3 request into
+``pump_dac[3]``, and its worst hold the partition's ``bist_fail`` into
+``u_mbist_seq`` at fast, on nets that the ECO rerouted. A whole run with
+this stage follows (T20).
+
+
+Why the top's tree stage does not repeat
+----------------------------------------
+
+Four runs of the top's tree stage (``flow/stomp_ispp/clock.tcl``) were made
+from one placement, the ``place.odb`` of the clean-checkout run at commit
+2123c37 (T19), each at ``THREADS=8`` in a scratch build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Address space
+     - ``DPL-0020`` mirrored
+     - Setup at the stage's end (flow's estimate)
+     - ``cts.odb``
+   * - a
+     - randomized (as the flow runs)
+     - 4,975
+     - -0.076 ns
+     - differs from every other run
+   * - b
+     - randomized
+     - 4,977
+     - -0.075 ns
+     - differs
+   * - c
+     - fixed (``setarch -R``)
+     - 4,975
+     - -0.077 ns
+     - equal to d byte for byte
+   * - d
+     - fixed (``setarch -R``)
+     - 4,975
+     - -0.077 ns
+     - equal to c byte for byte
+
+T19's own stage, from the same placement, mirrored 4,976. The logs of a and
+b are equal line for line up to ``optimize_mirroring``, the stage's last
+step: the tree, its repair and the hold buffers repeat, and only the
+mirroring differs. The tool's source (``OptMirror.cpp`` of OpenROAD, read,
+not run) builds its list of candidate cells from a table of nets keyed by
+the nets' addresses in memory and then sorts the nets by half-perimeter
+with an unstable sort, so nets of equal length are taken in address order,
+and the greedy choice of each cell depends on the cells before it. With the
+address space randomized that order changes from run to run; with it fixed
+(c, d) the stage repeats to the bit. The partition's stages, which call the
+same command, have repeated byte for byte (P13, P14, P15), which suggests
+that the order of equal-length nets did not change a choice there; that was
+not examined further.
+
+Not yet changed in the flow: running the top's OpenROAD stages with the
+address space fixed would make a build repeat, but it changes every stage's
+command, and so a whole rebuild, which release 1.1's run did not have time
+for. It is listed as open in the README.

@@ -14,6 +14,17 @@ set eco_placement_args {-max_displacement {500 700}}
 # there), and the hold at fast that the latches keep in the flow's extraction
 set latch_delay_cell $hclk_delay_cell
 set latch_hold_keep 0.25
+# The most that a register on a port path may lie after the top's mean clock arrival at slow, before the
+# stage gives it a new leaf of the tree; sign-off allows 0.5 ns with macros in the block. The radius in
+# which the stage looks for a leaf to copy, in um.
+set port_skew_keep 0.35
+set port_leaf_radius 250
+# Where the stage aims such a register: no nearer the mean than needed, since the pump outputs'
+# registers capture the planes' requests from up to 2.7 mm away, and an earlier clock there costs setup
+# on that path what it gives the output (a first try that aimed at the mean cost 0.33 ns on the path
+# from u_plane3 into pump_dac[3]). Sign-off allows a fanout of 8 on clock nets too.
+set port_skew_target 0.25
+set clock_fanout_limit 8
 
 # New cells join the fence they lie in
 proc eco_adopt {} {
@@ -240,6 +251,9 @@ proc eco_balance_clock {} {
   set open_slack [tcl::mathfunc::min {*}$open_slack]
   set hop_slack [tcl::mathfunc::min {*}$hop_slack]
   set latch_hold [get_property [lindex [find_timing_paths -to [get_pins scan_lockup_*_end/D] -path_delay min -corner fast] 0] slack]
+  set late_ports [late_port_registers $registers $top_mean]
+  set leaves [register_leaves]
+  set measured_mean $top_mean
   set chains [clock_delay_chains]
   set top_chains {}
   foreach entry $chains {
@@ -393,8 +407,11 @@ proc eco_balance_clock {} {
     $moved [expr {max(0, $removed)}] $added [expr {$hclk_to_clk + $moved}] [expr {$clk_to_hclk - $moved}]]
 
   # Clock the latches between the top's last scan flops and plane 0's first
-  set open_slack [expr {$open_slack + $shift + $latch_tap}]
-  set hop_slack [expr {$hop_slack + $plane0_capture - $latch_tap}]
+  # A buffer among the latches drives them, one chain buffer's delay later: from plane 0's pin the one
+  # buffer drove 0.88 mm to them, and their clock pins' slew read 184 ps at typical in sign-off, over
+  # the 150 ps that it allows (T19).
+  set open_slack [expr {$open_slack + $shift + $latch_tap + $chain_delay}]
+  set hop_slack [expr {$hop_slack + $plane0_capture - $latch_tap - $chain_delay}]
   set latch_buffer [$block_db findInst scan_lockup_clock_buffer]
   if {$latch_buffer eq "NULL"} {
     error "eco: no scan_lockup_clock_buffer"
@@ -403,7 +420,7 @@ proc eco_balance_clock {} {
   # Each cell also takes hold margin at the latches at fast, where the top's flops launch on the
   # latches' closing edge: the count stops short of the hold that the stage keeps there. With one cell
   # more, the flat check read +0.005 ns of hold there with the kit's Liberty (T17).
-  set latch_hold [expr {$latch_hold - $trim * $chain_delay_fast - $latch_tap_fast}]
+  set latch_hold [expr {$latch_hold - $trim * $chain_delay_fast - $latch_tap_fast - $chain_delay_fast}]
   set setup_cells [expr {int(round(($hop_slack - $open_slack) / 2 / $hclk_delay))}]
   set hold_cells [expr {int(floor(($latch_hold - $latch_hold_keep) / $hclk_delay_fast))}]
   set cells [expr {max(0, min($setup_cells, $hold_cells))}]
@@ -414,4 +431,183 @@ proc eco_balance_clock {} {
   puts [format "eco: latches' clock %d %s later: about %.3f ns into them and %.3f ns from them into plane 0 at slow, %.3f ns of hold into them at fast" \
     $cells $latch_delay_cell [expr {$open_slack + $cells * $hclk_delay}] [expr {$hop_slack - $cells * $hclk_delay}] \
     [expr {$latch_hold - $cells * $hclk_delay_fast}]]
+  latch_leaf_buffer $latch_buffer $chain_master
+
+  # Give the registers on port paths that lie far after the top's mean new leaves
+  move_late_port_registers $late_ports $leaves $measured_mean
+}
+
+# A buffer among the segment end latches that drives their clock pins, fed by the latches' clock buffer
+proc latch_leaf_buffer {latch_buffer master} {
+  set block_db [ord::get_db_block]
+  set latch_net [[$latch_buffer findITerm X] getNet]
+  set gates {}
+  set x_max 0
+  set y_sum 0
+  foreach iterm [$latch_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend gates $iterm
+      lassign [$iterm getAvgXY] found x y
+      set x_max [expr {max($x_max, $x)}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+  }
+  if {[llength $gates] == 0} {
+    error "eco: the latches' clock net drives nothing"
+  }
+  set leaf [odb::dbInst_create $block_db [[ord::get_db] findMaster $master] scan_lockup_clock_leaf]
+  set leaf_net [odb::dbNet_create $block_db scan_lockup_clock_leaf_net]
+  $leaf_net setSigType CLOCK
+  foreach iterm $gates {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  [$leaf findITerm A] connect $latch_net
+  [$leaf findITerm X] connect $leaf_net
+  # East of the latches, clear of the die's edge, where a cell among them stalled the router (T14)
+  set y [expr {$y_sum / [llength $gates]}]
+  $leaf setLocation [expr {$x_max + 20000}] $y
+  $leaf setPlacementStatus PLACED
+  puts [format "eco: %d latch clock pins driven by scan_lockup_clock_leaf (%s) at %.1f um, %.1f um" \
+    [llength $gates] $master [expr {($x_max + 20000) / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# The top's registers on clk that lie on a port path, each with its clock arrival at slow, where that
+# is more than port_skew_keep after the top's mean: a register whose data pin an input port reaches, or
+# whose output reaches an output port, through logic alone
+proc late_port_registers {registers top_mean} {
+  global port_skew_keep
+  set late {}
+  foreach pin $registers {
+    if {[string match u_plane* $pin] || ![regexp {^(.*)/CLK$} $pin -> reg]} {
+      continue
+    }
+    set arrival [mean_arrival clk [list $pin]]
+    if {$arrival - $top_mean <= $port_skew_keep} {
+      continue
+    }
+    set on_port 0
+    foreach data [get_pins -quiet $reg/D] {
+      foreach start [get_fanin -to $data -startpoints_only -flat] {
+        if {[get_property $start is_port]} {
+          set on_port 1
+        }
+      }
+    }
+    foreach out [get_pins -quiet [list $reg/Q $reg/Q_N]] {
+      foreach end [get_fanout -from $out -endpoints_only -flat] {
+        if {[get_property $end is_port]} {
+          set on_port 1
+        }
+      }
+    }
+    if {$on_port} {
+      lappend late [list $pin $arrival]
+    }
+  }
+  return $late
+}
+
+# The leaves of the register tree on clk, each as its buffer, its net, its
+# loads' mean arrival at slow and their count
+proc register_leaves {} {
+  set block_db [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block_db getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_clk} [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    lappend leaves [list $inst $net [mean_arrival clk $pins] [llength $pins]]
+  }
+  return $leaves
+}
+
+# Give the late port registers new leaves of the register tree, up to the fanout limit each, each a
+# copy of the leaf buffer within port_leaf_radius whose registers' mean arrival lies nearest
+# port_skew_target after the top's mean, no later than port_skew_keep less 0.05 ns and at least 0.1 ns
+# before the registers' own, and fed from the same net, so that it reaches them about as that leaf
+# reaches its own. The tree builder clusters sinks by distance over the whole strip: one leaf served
+# the pump arbiter's output registers and two of the pass decision's 0.8 mm away, behind a wire buffer,
+# and reached them 0.51 ns after the mean at slow, over sign-off's 0.5 ns for registers on port paths
+# (T19). Moving them onto existing leaves passed that but broke the fanout limit (a first try).
+# Leaves and arrivals are those measured before the stage changed the tree, like the mean given.
+proc move_late_port_registers {late leaves top_mean} {
+  global port_leaf_radius port_skew_keep port_skew_target clock_fanout_limit
+  set block_db [ord::get_db_block]
+  if {[llength $late] == 0} {
+    puts "eco: no register on a port path lies more than the kept skew after the top's mean"
+    return
+  }
+  # Groups of at most the fanout limit, in order along the row
+  set late [lsort -real -command {apply {{a b} {
+    expr {[lindex [[sta::sta_to_db_pin [get_pins [lindex $a 0]]] getAvgXY] 1] - [lindex [[sta::sta_to_db_pin [get_pins [lindex $b 0]]] getAvgXY] 1]}
+  }}} $late]
+  set groups [expr {([llength $late] + $clock_fanout_limit - 1) / $clock_fanout_limit}]
+  set size [expr {([llength $late] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $late [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x_sum 0
+    set y_sum 0
+    set latest -1e9
+    set iterms {}
+    foreach entry $members {
+      lassign $entry pin arrival
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      lappend iterms $iterm
+      lassign [$iterm getAvgXY] found x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+      set latest [expr {max($latest, $arrival)}]
+    }
+    set x [expr {$x_sum / [llength $members]}]
+    set y [expr {$y_sum / [llength $members]}]
+    set best ""
+    set best_error 1e9
+    foreach leaf $leaves {
+      lassign $leaf inst net mean count
+      lassign [$inst getLocation] lx ly
+      set feed [[$inst findITerm A] getNet]
+      if {hypot($lx - $x, $ly - $y) > $port_leaf_radius * 1000 || $mean > $latest - 0.1
+          || $mean - $top_mean > $port_skew_keep - 0.05 || [llength [$feed getITerms]] > $clock_fanout_limit} {
+        continue
+      }
+      set error [expr {abs($mean - $top_mean - $port_skew_target)}]
+      if {$error < $best_error} {
+        set best $leaf
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco: %d port registers lie up to %.3f ns after the top's mean, with no leaf to copy within %d um" \
+        [llength $members] [expr {$latest - $top_mean}] $port_leaf_radius]
+      continue
+    }
+    lassign $best inst net mean count
+    set copy [odb::dbInst_create $block_db [$inst getMaster] eco_port_leaf_$group]
+    set copy_net [odb::dbNet_create $block_db eco_port_leaf_net_$group]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {round($x)}] [expr {round($y)}]
+    $copy setPlacementStatus PLACED
+    puts [format "eco: %d port registers from up to %.3f ns after the top's mean to about %.3f ns, on eco_port_leaf_%d beside %s" \
+      [llength $members] [expr {$latest - $top_mean}] [expr {$mean - $top_mean}] $group [$inst getName]]
+    foreach entry $members {
+      puts "eco:   [lindex $entry 0]"
+    }
+  }
 }
