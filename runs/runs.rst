@@ -156,6 +156,16 @@ Plane partition (``ispp_plane``)
      - 0 (KLayout deck passed)
      - equal to P12
      - ``plane_back_end.rst``
+   * - P15, ``make signoff`` from a clean checkout (with T19)
+     - 2123c37, 8 threads
+     - GDS and views, whole sign-off run (``SIGNOFF PASS``, 29 passed)
+     - +0.138 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (KLayout deck passed)
+     - every recorded figure equal to P13's in ``signoff.csv``
+     - ``top_back_end.rst``
 
 Top level (``stomp_ispp``)
 --------------------------
@@ -342,6 +352,26 @@ Top level (``stomp_ispp``)
      - 0
      - 0 (router; the KLayout deck not run)
      - hold buffers 7.67%
+     - ``top_back_end.rst``
+   * - T19, ``make signoff`` from a clean checkout
+     - 2123c37, 8 threads, empty build folder
+     - GDS, whole sign-off run: ``SIGNOFF FAIL`` in ``clocks`` alone (latch clock slew 184 ps at typical, port skew 0.511 ns at slow); 11 of 12 steps passed
+     - +0.186 (sign-off, ``pump_dac[5]``); flat +0.126 (platform Liberty), +0.127 (kit)
+     - 0
+     - +0.120 (sign-off, fast); flat +0.073 (platform), +0.049 (kit)
+     - 0
+     - 0 (KLayout deck passed)
+     - hold buffers 7.51%, IR 0.548% (top)
+     - ``top_back_end.rst``, ``make_signoff_2123c37.txt``, ``signoff_stomp_ispp_t19.txt``
+   * - T19 ECO tries 1 to 3, new latch clock buffer and leaves for late port registers
+     - working tree before db6784b (ECO and final stages on T19's routes), 8 threads
+     - GDS; try 3: sign-off's parasitics, slack, clocks and electrical checks
+     - try 3: +0.290 (sign-off); +0.126 (flow)
+     - 0
+     - try 3: +0.057 (sign-off); +0.012 (flow)
+     - 0
+     - 0 (router)
+     - --
      - ``top_back_end.rst``
 
 RTL freeze

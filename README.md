@@ -28,25 +28,28 @@ sign-off runs passed and wrote `runs/signoff.csv`. The release run then
 rebuilt nothing. The table below gives release 1.0's figures from these runs.
 
 **Release 1.1 has not been reached yet.** Its changes have landed and been
-built (runs T11 to T18, [record](runs/top_back_end.rst)): taps of both rails
+built (runs T11 to T19, [record](runs/top_back_end.rst)): taps of both rails
 that reach the north edge on TopMetal2 and an abstract that leaves them open,
 the pump arbiter midway along the strip with repeaters on the long strip
 nets, a clock balanced on the extracted routes in the top's ECO stage, a
 timing summary that equals sign-off, and bench runs with another slave
-stretching transfers and `hresetn` cutting `BCM_DATA` reads. T13, the first
-clean-checkout `make signoff` with the new grid (commit 3caa7ab), passed
-DRC, LVS, grid and IR (0.556% and 0.390%) but failed sign-off setup by
-0.061 ns on a scan hop into plane 0
-([excerpt](runs/signoff_stomp_ispp_t13.txt)). T16 (commit 975b80d) read 0 ns
-(time borrowed at a scan lockup latch) and -0.059 ns flat, from a skew of
-0.3 to 0.7 ns between the top's registers and the partitions'. T18 (commit
-c89b284, the ECO and final stages on T16's routes) balances the clock on the
-extraction and reads, in sign-off's parasitics and slack checks, setup
-+0.186 ns and hold +0.120 ns, and flat setup +0.126 / +0.127 ns and hold
-+0.073 / +0.049 ns with the sign-off's and the kit's Liberty. A clean-checkout
-`make signoff` of commit c89b284 (run T19) was running at this writing; its
-partition, P15, is P13's database byte for byte and passed its whole sign-off
-run. No layout after T10 is signed off.
+stretching transfers and `hresetn` cutting `BCM_DATA` reads. T19, the
+clean-checkout `make signoff` of commit 2123c37 (11,658 s), passed 11 of its
+12 steps: the partition (P15, `SIGNOFF PASS ispp_plane: 29 passed`, its
+figures equal to release 1.0's), the top's build, DRC, LVS, grid and IR
+(0.503% + 0.548%), both flat checks (setup +0.126 / +0.127 ns, hold +0.073 /
++0.049 ns with the sign-off's and the kit's Liberty), scan shift, four-state,
+supply taps and targets. The top's sign-off failed its `clocks` check alone
+([excerpt](runs/signoff_stomp_ispp_t19.txt)): 184 ps of clock slew at typical
+at the scan segment end latches (at most 150 ps) and 0.511 ns of port skew at
+slow at the pump arbiter's outputs (at most 0.5 ns), with setup +0.186 ns and
+hold +0.120 ns. Commit db6784b fixes both in the top's ECO stage (a clock
+buffer among the latches; new clock leaves for late port registers); on T19's
+routes sign-off's parasitics, slack, clocks and electrical checks then pass
+with setup +0.290 ns and hold +0.057 ns. A `make signoff` of db6784b (run
+T20), in a fresh clone whose build folder is a copy of T19's, so that the
+stages before the top's ECO are reused by their content stamps, was running
+at this writing. No layout after T10 is signed off.
 
 ## Targets and results
 
@@ -143,24 +146,31 @@ Closed:
 
 Open:
 
-- Release 1.1: the clean-checkout `make signoff` of commit c89b284 (T19)
-  and then `make signoff RELEASE=1` on its databases, after which
+- Release 1.1: a `make signoff` that passes every step at one commit (T20,
+  under way) and then `make signoff RELEASE=1` on its databases, after which
   `runs/signoff.csv`, the release record, the timing summary, the picture
-  and this page take its figures. T18's figures come from the ECO and final
-  stages on T16's routed database with sign-off's parasitics and slack
-  checks only; its DRC, LVS, IR and the other checks were not run.
+  and this page take its figures. `runs/signoff.csv` still holds release
+  1.0's figures: T19's recorded run wrote the top's figures, but that run
+  failed, so they were not kept.
 - Margin against the kit's newer Liberty on release 1.0: T10 reads -0.072 ns
   at the top and -0.117 ns flat with the kit's `libs.ref` files (revision
-  0.1.4) on the arbiter's path. T18 reads flat +0.127 ns with them, at
-  `pump_dac[5]`; it is not signed off.
+  0.1.4) on the arbiter's path. T19 read flat +0.127 ns with them, at
+  `pump_dac[5]`, in its clean run; no layout after T10 is signed off yet.
 - The top's clock tree stays deep: the tree builder's delay chains put the
   top's registers at a mean of 6.3 ns at slow in T16, and the ECO stage takes
   0.3 ns of it back. The top's cell area grew from 169,547 to 245,124 um2
-  with the repeaters every 500 um; hold buffers are 7.67% of it (T18).
+  with the repeaters every 500 um; hold buffers are 7.51% of it (T19). The
+  tree builder clusters sinks by distance over the whole strip (one leaf of
+  T19 served registers 0.8 mm apart), and the ECO stage gives the registers
+  on port paths that it leaves late new leaves of their own.
 - The top's clock tree stage is not repeatable to the bit: from one
-  placement, three runs at 8 threads mirrored 4,975, 4,976 and 4,977 cells
-  (`optimize_mirroring`), so a trial on one build does not predict another
-  to the picosecond; the ECO stage measures each build anew.
+  placement (T19's), two runs at 8 threads mirrored 4,975 and 4,977 cells
+  in `optimize_mirroring`, the stage's last step, and differ only there;
+  two more with the address space fixed (`setarch -R`) were equal byte for
+  byte. The tool orders equal-length nets by their address in memory
+  ([record](runs/top_back_end.rst)). The flow does not yet run its stages
+  that way, so a trial on one build does not predict another to the
+  picosecond; the ECO stage measures each build anew.
 - Known weaknesses: `bench_verify_cycles` is an upper bound measured at the
   ports; status from the `clk` domain still reaches `hrdata` within one
   `clk` period; the scan stage puts each retiming flop after its port
