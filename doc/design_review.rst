@@ -239,7 +239,9 @@ marked open has not been run yet.
        ``flat_timing_kit``) and the top's sign-off setup of at least
        +0.120 ns. T16 read 0 ns at sign-off (time borrowed at a latch) and
        -0.059 ns flat; T18, on T16's routes, reads +0.186 ns at sign-off and
-       +0.126 / +0.127 ns flat (run record of T18).
+       +0.126 / +0.127 ns flat (run record of T18). T19, the clean-checkout
+       run of 2123c37, read sign-off setup +0.186 ns and flat +0.126 /
+       +0.127 ns, but failed sign-off's clocks check (row H5).
    * - H3
      - medium
      - The timing summary gives the partition's worst setup as +0.933 ns where
@@ -259,6 +261,22 @@ marked open has not been run yet.
        ``BCM_DATA`` read. The RTL passed both, so no RTL change.
      - The bench runs ahb, reset_hclk, mbist and contention, each check seen
        to fail on a fault (Verification, section AHB-Lite checks).
+   * - H5
+     - high
+     - The ECO stage's clock balance was judged by sign-off's slack check
+       alone (T17, T18). The clean-checkout run T19 failed sign-off's clocks
+       check: one buffer at plane 0's clock pin drove the eight scan segment
+       end latches 0.88 mm away (184 ps of clock slew at typical, at most
+       150 ps), and one leaf of the tree served the pump arbiter's output
+       registers and two registers 0.8 mm away, reaching the arbiter's 0.511
+       ns after the mean at slow (at most 0.5 ns for registers on port paths).
+     - The ECO stage puts a clock buffer among the latches, and gives each
+       register on a port path that lies more than 0.35 ns after the top's
+       mean a new leaf, a copy of a nearby leaf buffer with at most eight
+       loads (commit db6784b).
+     - Sign-off's parasitics, slack, clocks and electrical checks on T19's
+       routes (third try: all pass, setup +0.290 ns, hold +0.057 ns); the
+       whole run T20. Open until T20 passes.
 
 The drawn partition outline gives about 46% utilization with the estimated
 cells. This is not a fault, because the outline is set to 52% from the first
