@@ -241,7 +241,9 @@ marked open has not been run yet.
        -0.059 ns flat; T18, on T16's routes, reads +0.186 ns at sign-off and
        +0.126 / +0.127 ns flat (run record of T18). T19, the clean-checkout
        run of 2123c37, read sign-off setup +0.186 ns and flat +0.126 /
-       +0.127 ns, but failed sign-off's clocks check (row H5).
+       +0.127 ns, but failed sign-off's clocks check (row H5). T20 (commit
+       db6784b) passed every step: sign-off setup +0.290 ns, flat +0.271 /
+       +0.081 ns; the release run is still to come.
    * - H3
      - medium
      - The timing summary gives the partition's worst setup as +0.933 ns where
@@ -276,7 +278,8 @@ marked open has not been run yet.
        loads (commit db6784b).
      - Sign-off's parasitics, slack, clocks and electrical checks on T19's
        routes (third try: all pass, setup +0.290 ns, hold +0.057 ns); the
-       whole run T20. Open until T20 passes.
+       whole run T20, whose clocks check passed (port skew 0.280 ns at
+       slow).
 
 The drawn partition outline gives about 46% utilization with the estimated
 cells. This is not a fault, because the outline is set to 52% from the first

@@ -271,9 +271,12 @@ no fill shape touches a strap or bridges two of them.
 
 Fill adds capacitance to every net beside it. The delivered SPEF is the
 extraction of the layout without fill, so extract the filled layout again and
-recheck timing at both corners. The margins are small. Run T10 gave top
-setup +0.120 ns at slow and hold +0.121 ns at fast, and the flat check on the
-netlists of P13 and T10 gave setup +0.101 ns and hold +0.073 ns.
+recheck timing at both corners. The margins are small. Run T10 (release
+1.0) gave top setup +0.120 ns at slow and hold +0.121 ns at fast, and the
+flat check on the netlists of P13 and T10 gave setup +0.101 ns and hold
++0.073 ns. Run T20 (release 1.1's layout) gave top setup +0.290 ns and hold
++0.057 ns, and flat setup +0.271 ns and hold +0.057 ns (+0.081 ns and
++0.020 ns with the kit's ``libs.ref`` Liberty).
 
 Test
 ----
@@ -379,9 +382,11 @@ ranges), the arbiter's path from ``u_plane0/pump_request`` to
 and 0.117 ns flat: time the die with the first, or leave that margin.
 
 Note that release 1.0's layout has the earlier supply taps (section Supply).
-The layouts built since, with the new taps, the pump arbiter midway along
-the strip and the clock balanced in the ECO stage (runs T13 to T18), are not
-signed off yet, and their hand-off views must not be used until they are. The README lists each open item with its figure
+Release 1.1's layout, with the new taps, the pump arbiter midway along the
+strip and the clock balanced in the ECO stage (run T20, commit db6784b),
+passed both levels' whole sign-off runs and every project check, but has
+not yet been judged under the release bars; use its hand-off views only
+once that run has passed. The README lists each open item with its figure
 (section Closed and open), and its table of targets and results gives the
 measured figures that this document leaves out, among them the scan chain
 lengths, the MBIST cycle count, the IR drop of each level and the worst

@@ -1,3 +1,135 @@
+Release 1.1 (not yet released)
+==============================
+
+Release 1.1 is to be the layout of runs P15 (partition) and T20 (top). Its
+build and recorded runs are below; ``make signoff RELEASE=1`` on T20's
+databases has not been run yet, and this section gains its record when it
+has.
+
+The clean-checkout run (T19, commit 2123c37)
+--------------------------------------------
+
+``make signoff`` ran in a fresh clone of commit 2123c37 with an empty build
+folder, ``THREADS=8`` and ``SIGNOFF_JOBS=12``, on a 15-core machine.
+Console: ``make_signoff_2123c37.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Seconds
+   * - ``ispp_plane_build``
+     - pass
+     - 2,714
+   * - ``ispp_plane_signoff``
+     - pass, ``SIGNOFF PASS ispp_plane: 29 passed``
+     - 1,423
+   * - ``stomp_ispp_build``
+     - pass
+     - 3,933
+   * - ``handoff``
+     - pass
+     - 316
+   * - ``stomp_ispp_signoff``
+     - FAIL (1), ``clocks`` alone: latch clock slew, port skew
+     - 4,520
+   * - ``scan_shift_ispp_plane``
+     - pass
+     - 20
+   * - ``scan_shift_stomp_ispp``
+     - pass
+     - 311
+   * - ``four_state``
+     - pass
+     - 3
+   * - ``flat_timing``
+     - pass
+     - 438
+   * - ``flat_timing_kit``
+     - pass
+     - 487
+   * - ``power_taps``
+     - pass
+     - 4
+   * - ``targets``
+     - pass
+     - 4
+
+It ended ``signoff: FAIL (1 of 12 steps, 11,658 s in all)``. The top's
+sign-off failed its ``clocks`` check in 9 of 55 items
+(``signoff_stomp_ispp_t19.txt``); ``top_back_end.rst`` gives the cause and
+the fix (commit db6784b).
+
+The recorded run (T20, commit db6784b)
+--------------------------------------
+
+``make signoff`` ran in a fresh clone of commit db6784b, with a copy of
+T19's build folder as its ``build/`` and the same thread counts. The
+stamps reused the partition's stages and the top's up to the route, whose
+inputs' content had not changed; the top's ECO and final stages, the
+hand-off views and every check ran anew. A CI run shared the machine for
+its first half hour. Both sign-off runs wrote ``runs/signoff.csv``
+(``--record``). Console: ``make_signoff_db6784b.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Seconds
+   * - ``ispp_plane_build``
+     - pass, nothing rerun
+     - 7
+   * - ``ispp_plane_signoff``
+     - pass, ``SIGNOFF PASS ispp_plane: 29 passed``
+     - 1,918
+   * - ``stomp_ispp_build``
+     - pass, the ECO stage and after
+     - 1,126
+   * - ``handoff``
+     - pass
+     - 279
+   * - ``stomp_ispp_signoff``
+     - pass, ``SIGNOFF PASS stomp_ispp: 30 passed``
+     - 4,826
+   * - ``scan_shift_ispp_plane``
+     - pass
+     - 35
+   * - ``scan_shift_stomp_ispp``
+     - pass
+     - 300
+   * - ``four_state``
+     - pass
+     - 6
+   * - ``flat_timing``
+     - pass, setup +0.271 ns, hold +0.057 ns
+     - 427
+   * - ``flat_timing_kit``
+     - pass, setup +0.081 ns, hold +0.020 ns
+     - 478
+   * - ``power_taps``
+     - pass
+     - 3
+   * - ``targets``
+     - pass, IR sum 1.051%, hold buffers 5.94% and 7.51%
+     - 5
+
+It ended ``signoff: PASS (12 steps, 7,234 s in all)``.
+
+Changes since release 1.0, and why: the supply taps of both rails reach the
+north edge on TopMetal2 (review row H1); the pump arbiter sits midway along
+the strip with repeaters on the long strip nets, and the top's ECO stage
+balances the clock on the extracted routes, so that setup holds with the
+kit's newer Liberty too (H2); the ECO stage adds a clock buffer among the
+scan segment end latches and new clock leaves for late port registers (H5);
+the timing summary equals sign-off (H3); the bench stretches transfers from
+another slave and cuts ``BCM_DATA`` reads with ``hresetn`` (H4). The RTL is
+unchanged.
+
+Not run yet: the release bars (``make signoff RELEASE=1``); a build of the
+final flow code from an empty build folder (T19 was one, at 2123c37).
+
 Release 1.0
 ===========
 

@@ -373,6 +373,16 @@ Top level (``stomp_ispp``)
      - 0 (router)
      - --
      - ``top_back_end.rst``
+   * - T20, ``make signoff`` with the ECO stage of db6784b
+     - db6784b, 8 threads, in a copy of T19's build folder (the partition and the top's stages to the route reused by content)
+     - GDS, whole sign-off runs of both levels (``SIGNOFF PASS``, 29 and 30 passed), all 12 steps passed, 7,234 s
+     - +0.290 (sign-off, ``u_plane3`` into ``pump_dac[3]``); flat +0.271 (platform Liberty), +0.081 (kit); +0.126 (flow)
+     - 0
+     - +0.057 (sign-off, fast); flat +0.057 (platform), +0.020 (kit)
+     - 0
+     - 0 (KLayout deck passed)
+     - hold buffers 7.51%, IR 0.548% (top), 243,244 um2 of top cells
+     - ``top_back_end.rst``, ``make_signoff_db6784b.txt``, ``signoff_stomp_ispp_t20.txt``
 
 RTL freeze
 ----------

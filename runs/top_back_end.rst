@@ -1016,6 +1016,21 @@ to about 0.18 ns; its worst setup path is now the plane 3 request into
 ``u_mbist_seq`` at fast, on nets that the ECO rerouted. A whole run with
 this stage follows (T20).
 
+T20 is ``make signoff`` in a fresh clone of commit db6784b whose build
+folder was a copy of T19's (console: ``make_signoff_db6784b.txt``). The
+stamps found the partition's stages and the top's up to the route
+unchanged, and the top's ECO stage and everything after it ran anew; its
+``eco.odb`` is the third try's byte for byte. All 12 steps passed in
+7,234 s: ``SIGNOFF PASS ispp_plane: 29 passed`` and ``SIGNOFF PASS
+stomp_ispp: 30 passed`` (``signoff_stomp_ispp_t20.txt``), with setup
++0.290 ns and hold +0.057 ns at the top, port skew 0.280 ns at slow, both
+flat checks (setup +0.271 / +0.081 ns and hold +0.057 / +0.020 ns with the
+sign-off's and the kit's Liberty), IR 0.503% + 0.548%, hold buffers 7.51%
+of the top's cells, scan shift, four-state, supply taps and targets. It
+wrote ``runs/signoff.csv``. The top's sign-off setup (+0.290 ns) is above
+release 1.0's +0.120 ns, and both flat checks read positive setup at slow
+in every mode.
+
 
 Why the top's tree stage does not repeat
 ----------------------------------------

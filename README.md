@@ -25,66 +25,70 @@ timing and targets checks pass (`make signoff RELEASE=1`, 6,838 s,
 The layouts were built by one `make signoff` in a fresh clone with an empty
 build folder at `THREADS=8` (commit cd511e1, 10,702 s), whose two whole
 sign-off runs passed and wrote `runs/signoff.csv`. The release run then
-rebuilt nothing. The table below gives release 1.0's figures from these runs.
+rebuilt nothing. Release 1.0's figures are in its [record](runs/release.rst).
 
-**Release 1.1 has not been reached yet.** Its changes have landed and been
-built (runs T11 to T19, [record](runs/top_back_end.rst)): taps of both rails
-that reach the north edge on TopMetal2 and an abstract that leaves them open,
-the pump arbiter midway along the strip with repeaters on the long strip
-nets, a clock balanced on the extracted routes in the top's ECO stage, a
-timing summary that equals sign-off, and bench runs with another slave
-stretching transfers and `hresetn` cutting `BCM_DATA` reads. T19, the
-clean-checkout `make signoff` of commit 2123c37 (11,658 s), passed 11 of its
-12 steps: the partition (P15, `SIGNOFF PASS ispp_plane: 29 passed`, its
-figures equal to release 1.0's), the top's build, DRC, LVS, grid and IR
-(0.503% + 0.548%), both flat checks (setup +0.126 / +0.127 ns, hold +0.073 /
-+0.049 ns with the sign-off's and the kit's Liberty), scan shift, four-state,
-supply taps and targets. The top's sign-off failed its `clocks` check alone
-([excerpt](runs/signoff_stomp_ispp_t19.txt)): 184 ps of clock slew at typical
-at the scan segment end latches (at most 150 ps) and 0.511 ns of port skew at
-slow at the pump arbiter's outputs (at most 0.5 ns), with setup +0.186 ns and
-hold +0.120 ns. Commit db6784b fixes both in the top's ECO stage (a clock
-buffer among the latches; new clock leaves for late port registers); on T19's
-routes sign-off's parasitics, slack, clocks and electrical checks then pass
-with setup +0.290 ns and hold +0.057 ns. A `make signoff` of db6784b (run
-T20), in a fresh clone whose build folder is a copy of T19's, so that the
-stages before the top's ECO are reused by their content stamps, was running
-at this writing. No layout after T10 is signed off.
+**Release 1.1: built and signed off in its recorded runs; the release run
+is still to come.** One `make signoff` of commit db6784b (run T20) passed all
+12 of its steps: `SIGNOFF PASS ispp_plane: 29 passed` (P15) and `SIGNOFF
+PASS stomp_ispp: 30 passed` ([excerpt](runs/signoff_stomp_ispp_t20.txt)),
+both flat checks, scan shift, four-state, supply taps and targets, and it
+wrote `runs/signoff.csv` again. T20 ran in a fresh clone whose build folder
+was a copy of T19's, so the stages whose inputs' content had not changed
+(the partition, and the top up to its route) were reused by their content
+stamps and the top's ECO, final and every check ran anew. T19 was the
+clean-checkout `make signoff` of commit 2123c37 with an empty build folder:
+it passed 11 of 12 steps and failed the top's sign-off `clocks` check alone
+([excerpt](runs/signoff_stomp_ispp_t19.txt)), which commit db6784b fixes in
+the top's ECO stage ([record](runs/top_back_end.rst)). `make signoff
+RELEASE=1` on T20's databases has not been run yet; until it passes,
+release 1.0 (below) is the released layout. The table of targets gives
+T20's figures.
+
+Release 1.1 changes, against 1.0: taps of both rails that reach the north
+edge on TopMetal2 and an abstract that leaves them open, the pump arbiter
+midway along the strip with repeaters on the long strip nets, a clock
+balanced on the extracted routes in the top's ECO stage (with a clock buffer
+among the scan segment end latches and new clock leaves for late port
+registers), a timing summary that equals sign-off, and bench runs with
+another slave stretching transfers and `hresetn` cutting `BCM_DATA` reads.
 
 ## Targets and results
 
 | Target (the specification's) | Result | Run |
 | --- | --- | --- |
-| `clk` 7.5 ns setup at slow, 1.08 V, 125 C, 5% OCV, 0.22 ns uncertainty | partition +0.138 ns, top +0.120 ns (sign-off, every mode), flat +0.101 ns | P13, T10, `checks/flat_timing.py` |
-| Hold at fast (and slow), 50 ps uncertainty | partition +0.073 ns, top +0.121 ns, flat +0.073 ns | P13, T10, `checks/flat_timing.py` |
-| Five modes timed at every corner (func, shift, capture, mbist, tap; slow, typical and fast) | every mode passes at both levels and flat, including the 40% `scan_out` budget ([summary](runs/timing_summary.rst)) | P13, T10 |
-| Port budgets (3.4/3.0 ns page buffer, 4.1 ns pumps, 7.5 ns AHB-Lite, 20 ns TAP, 40% scan) | written with `at_mean_arrival`; sdc check passes at both levels | P13, T10 |
-| Four partitions in a row on the south edge, top strip above, channels at most 40 um | 30.24 um channels, die 7,226.40 x 842.94 um (the frozen outline) | T10, `checks/targets.py` |
-| Partitions start at 52% utilization | 51.8% at the floorplan (1,759.2 x 661.5 um core), 59.5% routed | P13 |
-| Partition signals Metal1 to Metal5, grid TopMetal1; top up to TopMetal1, TopMetal2 power only | routing check passes at both levels | P13, T10 |
-| Static IR drop within 2% at 1.25 x peak load (1.6% at peak; 0.6% partition, 1.0% top), peak = all four planes verifying with write-back | measured over the workload's window in which all four planes verify (13,856 to 19,519 ns): partition 0.503% at 48.0 mW, top 0.380% at 205.4 mW with the four partitions; sum 0.882% against 1.6% | P13, T10, `checks/targets.py` |
-| DRC and LVS | both pass at both levels (the KLayout deck with its extra rules; density not checked) | P13, T10 |
+| `clk` 7.5 ns setup at slow, 1.08 V, 125 C, 5% OCV, 0.22 ns uncertainty | partition +0.138 ns, top +0.290 ns (sign-off, every mode), flat +0.271 ns (sign-off's Liberty) and +0.081 ns (the kit's `libs.ref` Liberty) | P15, T20, `checks/flat_timing.py` |
+| Hold at fast (and slow), 50 ps uncertainty | partition +0.073 ns, top +0.057 ns, flat +0.057 ns (sign-off's Liberty) and +0.020 ns (kit) | P15, T20, `checks/flat_timing.py` |
+| Five modes timed at every corner (func, shift, capture, mbist, tap; slow, typical and fast) | every mode passes at both levels and flat, including the 40% `scan_out` budget ([summary](runs/timing_summary.rst)) | P15, T20 |
+| Port budgets (3.4/3.0 ns page buffer, 4.1 ns pumps, 7.5 ns AHB-Lite, 20 ns TAP, 40% scan) | written with `at_mean_arrival`; sdc check passes at both levels; registers on port paths within 0.28 ns of the mean clock arrival (sign-off's clocks check) | P15, T20 |
+| Four partitions in a row on the south edge, top strip above, channels at most 40 um | 30.24 um channels, die 7,226.40 x 842.94 um (the frozen outline) | T20, `checks/targets.py` |
+| Partitions start at 52% utilization | 51.8% at the floorplan (1,759.2 x 661.5 um core), 59.5% routed | P15 |
+| Partition signals Metal1 to Metal5, grid TopMetal1; top up to TopMetal1, TopMetal2 power only | routing check passes at both levels | P15, T20 |
+| Static IR drop within 2% at 1.25 x peak load (1.6% at peak; 0.6% partition, 1.0% top), peak = all four planes verifying with write-back | measured over the workload's window in which all four planes verify (13,856 to 19,519 ns): partition 0.503% at 48.0 mW, top 0.548% at 206.5 mW with the four partitions, its sources at the twelve north-edge taps; sum 1.051% against 1.6% | P15, T20, `checks/targets.py` |
+| DRC and LVS | both pass at both levels (the KLayout deck with its extra rules; density not checked) | P15, T20 |
 | Eight placement-ordered chains per level, within 2% | partition 277 to 278 flops (0.36% apart), top segments 123 to 124 (0.81%), whole chains through the four planes 1,231 to 1,236 flops | `checks/targets.py` |
-| Lockup latches at segment ends and domain changes | 8 in each partition, 34 in the top; each top chain ends on a rising-edge retiming flop and a port buffer | P13, T10 |
+| Lockup latches at segment ends and domain changes | 8 in each partition, 34 in the top; each top chain ends on a rising-edge retiming flop and a port buffer | P15, T20 |
 | Scan shift through every chain on the final netlists | passes at both levels (partition 277 to 278 cycles, top 1,232 to 1,237), `pump_req`, pulse and sense request held at 0 | `checks/scan_shift.py` |
 | No control output unknown after reset (four-state) | passes | `checks/four_state.sh` |
 | MBIST March C- under 3,000 cycles, results over TAP and AHB-Lite, on the final netlist | 2,582 cycles; gate-level runs pass on both levels' final netlists | bench, gatesim |
-| Hold buffers under 10% of cell area | partition 5.94%, top 6.90% | `checks/targets.py` |
+| Hold buffers under 10% of cell area | partition 5.94%, top 7.51% (T20) | `checks/targets.py` |
 | Verify pass within the 2 us window (266 cycles) | 265 (upper bound measured at the ports) | bench workload |
 | Sense word 255 to the next pump request at most 8 cycles | 7 | bench workload |
-| Size | partition 17,851 placed instances (12,093 logic cells) with `BAD_COLUMNS` = 36, top logic 3,759 cells and 9,209 placed instances; 80,613 placed instances in all (four partitions and the top) against the first estimate of 69,000; the specification's sizes are now the measured ones | P13, T10, `doc/specification.rst` Sizes |
+| Size | partition 17,851 placed instances (12,093 logic cells) with `BAD_COLUMNS` = 36, top logic 3,759 cells and 9,209 placed instances; 80,613 placed instances in all (four partitions and the top) against the first estimate of 69,000; the specification's sizes are now the measured ones (T20's top has 243,244 um2 of cells against T10's 169,547, with the repeaters on the strip's long nets) | P13, T10, T20, `doc/specification.rst` Sizes |
 
 ## Closed and open
 
 Signed off, by level:
 
-- `ispp_plane`: SIGNOFF PASS on P13 (its database equal to P12's byte for
-  byte), in the recorded run and under the release bars.
-- `stomp_ispp`: SIGNOFF PASS on T10, in the recorded run and under the
-  release bars.
+- `ispp_plane`: SIGNOFF PASS on P13 (release 1.0, in the recorded run and
+  under the release bars) and on P15 (release 1.1's partition, in T19's and
+  T20's recorded runs, every figure equal to P13's).
+- `stomp_ispp`: SIGNOFF PASS on T10 (release 1.0, in the recorded run and
+  under the release bars) and on T20 (release 1.1's top, in its recorded
+  run; not yet under the release bars).
 - Flat, both levels' netlists with the sign-off's parasitics: the project's
-  check passes (setup +0.101 ns, hold +0.073 ns); the signoff command
-  does not judge flat timing.
+  check passes on T20 (setup +0.271 ns and hold +0.057 ns with the
+  sign-off's Liberty, +0.081 ns and +0.020 ns with the kit's `libs.ref`
+  Liberty); the signoff command does not judge flat timing.
 
 Closed:
 
@@ -118,7 +122,7 @@ Closed:
   fails on two swapped lanes (`checks/bad_inputs.py swapped_lanes`).
 - Timing summary of every mode, corner and kind of check that sign-off
   reports, both levels and flat: [runs/timing_summary.rst](runs/timing_summary.rst),
-  generated by `scripts/timing_summary.py` from P13, T10 and the flat check.
+  generated by `scripts/timing_summary.py` from P15, T20 and the flat check.
   The script stops unless its least setup and hold equal each run's own
   figures ([seen to stop](runs/timing_summary_check.txt)).
 - Supply taps: six `VSS` and six `VDD` TopMetal2 taps that reach the north
@@ -139,23 +143,28 @@ Closed:
   and `flow/lib/common.tcl` holds the constraint check and timing summary
   that both levels use.
 - CI (`.ci/run`) passed in a fresh clone with an empty home and no kit
-  variables set: 8 passed, 0 failed, 1,753 s at `CI_JOBS=4` on commit
-  c89b284, beside a `make signoff` (earlier 1,869 s on 599d728); later
-  commits change documents only. Top bench 15 of 15 items, coverage and
-  mutants pass at both levels in that run.
+  variables set: 8 passed, 0 failed, 1,694 s at `CI_JOBS=4` on commit
+  2ab65aa (the flow code of db6784b), beside T20's `make signoff`; earlier
+  1,753 s on c89b284. Top bench, coverage and mutants pass at both levels
+  in that run.
 
 Open:
 
-- Release 1.1: a `make signoff` that passes every step at one commit (T20,
-  under way) and then `make signoff RELEASE=1` on its databases, after which
-  `runs/signoff.csv`, the release record, the timing summary, the picture
-  and this page take its figures. `runs/signoff.csv` still holds release
-  1.0's figures: T19's recorded run wrote the top's figures, but that run
-  failed, so they were not kept.
-- Margin against the kit's newer Liberty on release 1.0: T10 reads -0.072 ns
-  at the top and -0.117 ns flat with the kit's `libs.ref` files (revision
-  0.1.4) on the arbiter's path. T19 read flat +0.127 ns with them, at
-  `pump_dac[5]`, in its clean run; no layout after T10 is signed off yet.
+- Release 1.1: `make signoff RELEASE=1` on T20's databases, in a fresh
+  clone of the commit that holds T20's `runs/signoff.csv`, and then its
+  section in [runs/release.rst](runs/release.rst). Until then release 1.0
+  is the released layout, and T20's hand-off views (rebuilt, with their
+  manifest, in T20) are those of a signed-off but unreleased layout.
+- T20 reused T19's partition and top stages up to the route by their
+  content stamps, in a copy of T19's build folder; the one build from an
+  empty folder with the final flow code has not been run (T19, at
+  2123c37, had the earlier ECO stage).
+- Margins on T20: flat setup with the kit's `libs.ref` Liberty (revision
+  0.1.4) is +0.081 ns and flat hold +0.020 ns, where the sign-off's Liberty
+  reads +0.271 ns and +0.057 ns; the top's sign-off hold is +0.057 ns
+  (release 1.0: +0.121 ns), on `u_plane3`'s `bist_fail` into
+  `u_mbist_seq` at fast. Release 1.0 itself reads -0.072 ns at the top and
+  -0.117 ns flat with the kit's Liberty, on the arbiter's path.
 - The top's clock tree stays deep: the tree builder's delay chains put the
   top's registers at a mean of 6.3 ns at slow in T16, and the ECO stage takes
   0.3 ns of it back. The top's cell area grew from 169,547 to 245,124 um2
