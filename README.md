@@ -41,8 +41,8 @@ it passed 11 of 12 steps and failed the top's sign-off `clocks` check alone
 ([excerpt](runs/signoff_stomp_ispp_t19.txt)), which commit db6784b fixes in
 the top's ECO stage ([record](runs/top_back_end.rst)). `make signoff
 RELEASE=1` on T20's databases has not been run yet; until it passes,
-release 1.0 (below) is the released layout. The table of targets gives
-T20's figures.
+release 1.0 (above) is the released layout. The table of targets gives
+T20's figures (commit db6784b).
 
 Release 1.1 changes, against 1.0: taps of both rails that reach the north
 edge on TopMetal2 and an abstract that leaves them open, the pump arbiter
