@@ -6,6 +6,7 @@ module ispp_clk_bridge (
   input  logic             scan_en,
   input  logic             clk_open,
   input  logic             hclk_open,
+  input  logic             hclk_clear_next,
 
   // commands and parameters from the register file
   input  logic             command_flag,
@@ -52,6 +53,8 @@ module ispp_clk_bridge (
   logic       bcm_take;
   logic [5:0] event_hold;
   logic       parameter_clk;
+  logic       clear_started;
+  logic       index_frozen;
 
   // Toggle on every hclk edge
   // The clk reset clears it, not hresetn, so the clk side keeps its phase
@@ -123,6 +126,24 @@ module ispp_clk_bridge (
   // still arrives within the two wait states.
   assign bcm_take = bcm_write_flag & hclk_open & hclk_edge_next;
 
+  // Freeze the entry number while the hclk clear starts
+  // The entry number changes on hclk edges and when hresetn's clear begins,
+  // on the third hclk edge that samples hresetn low. The clear reaches the
+  // register through its asynchronous clear, which no setup or hold check
+  // covers, so the copy skips the clk edge of that hclk edge and the middle
+  // clk edge after it. During the clear and after its release the number is
+  // held at 0 and copied, so a read in the first hclk cycle after the release
+  // selects entry 0 of plane 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_started <= 1'b0;
+    end else begin
+      clear_started <= hclk_clear_next;
+    end
+  end
+
+  assign index_frozen = hclk_clear_next | clear_started;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_bcm_write <= '0;
@@ -136,7 +157,7 @@ module ispp_clk_bridge (
       if (bcm_take) begin
         cfg_bcm_index <= bcm_write_index;
         cfg_bcm_wdata <= bcm_write_data;
-      end else if (hclk_open) begin
+      end else if (!index_frozen) begin
         cfg_bcm_index <= bcm_index;
       end
     end

@@ -9,7 +9,8 @@ module ispp_reset_sync (
   output logic clk_open,
   output logic clk_in_reset,
   output logic hclk_rst_n,
-  output logic hclk_open
+  output logic hclk_open,
+  output logic hclk_clear_next
 );
 
   logic clk_sampled;
@@ -57,5 +58,8 @@ module ispp_reset_sync (
   // the transfer in the first cycle after the release is accepted.
   assign hclk_open  = hclk_sampled;
   assign hclk_rst_n = test_mode ? hresetn : (hresetn | hclk_held);
+
+  // Mark the hclk cycle whose closing edge starts the clear
+  assign hclk_clear_next = hclk_held & ~hclk_sampled;
 
 endmodule

@@ -35,8 +35,14 @@ module ispp_start_ctrl (
 
   // Synchronize the TAP request
   // The TAP holds its request until it sees this acknowledge, so a TAP reset
-  // in mid-handshake can only drop a start, never create one.
-  ispp_sync u_tap_sync (
+  // in mid-handshake can only drop a start, never create one. The clk reset
+  // holds the synchronizer and the acknowledge at 1, so a request that the
+  // TAP still holds when the domain leaves reset is acknowledged and dropped,
+  // never taken as a new start, and the acknowledge falls only once the
+  // request has fallen.
+  ispp_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_tap_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (tap_request),
@@ -45,7 +51,7 @@ module ispp_start_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tap_acknowledge <= 1'b0;
+      tap_acknowledge <= 1'b1;
     end else begin
       tap_acknowledge <= tap_request_sync;
     end

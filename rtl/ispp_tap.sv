@@ -1,5 +1,6 @@
 // IEEE 1149.1 test access port
 module ispp_tap (
+  input  logic        clk,
   input  logic        tck,
   input  logic        trst_n,
   input  logic        tms,
@@ -7,7 +8,7 @@ module ispp_tap (
   output logic        tdo,
   output logic        tdo_en,
 
-  // clk status, synchronized here
+  // clk status, passed to tck here
   input  logic [3:0]  plane_busy,
   input  logic [3:0]  plane_pass,
   input  logic        mbist_busy,
@@ -50,8 +51,15 @@ module ispp_tap (
   logic [31:0] dr_shift;
   logic [31:0] dr_next;
   logic [5:0]  dr_length;
-  logic [10:0] status_clk;
-  logic [10:0] status_sync;
+  logic [26:0] status_clk;
+  logic [26:0] status_snapshot;
+  logic [26:0] status_word;
+  logic        status_request;
+  logic        status_request_sync;
+  logic        status_acknowledge;
+  logic        status_acknowledge_sync;
+  logic        status_answered;
+  logic        status_primed;
   logic        acknowledge_sync;
 
   // Step the controller
@@ -85,16 +93,60 @@ module ispp_tap (
     end
   end
 
-  // Synchronize the clk status
-  assign status_clk = {clk_in_reset, mbist_done, mbist_busy, plane_pass, plane_busy};
+  // Pass the clk status to tck as one word
+  // The tck side toggles a request; clk answers on one edge by taking a
+  // snapshot of every status bit and the fail flags, and by setting its
+  // acknowledge to the request. The tck side copies the snapshot once the
+  // synchronized acknowledge equals its request, which is at least one tck
+  // cycle after the snapshot was taken, and toggles the request again. The
+  // snapshot changes only on an edge that changes the acknowledge, so each
+  // copy is one state that the clk domain had.
+  // Neither side's reset touches the handshake: clk keeps answering while its
+  // domain is in reset, and the request changes on tck edges only, so each of
+  // its values lasts one tck cycle, longer than clk takes to answer. Test-
+  // Logic-Reset sets the request to 0, and the first answer after it only
+  // starts a new snapshot, so no copy takes a snapshot from before power-up.
+  assign status_clk = {mbist_fail, clk_in_reset, mbist_done, mbist_busy, plane_pass, plane_busy};
 
-  for (genvar bit_index = 0; bit_index < 11; bit_index++) begin : g_status_sync
-    ispp_sync u_sync (
-      .clk   (tck),
-      .rst_n (trst_n),
-      .d     (status_clk[bit_index]),
-      .q     (status_sync[bit_index])
-    );
+  ispp_sync u_status_request_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (status_request),
+    .q     (status_request_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    status_acknowledge <= status_request_sync;
+    if (status_request_sync != status_acknowledge) begin
+      status_snapshot <= status_clk;
+    end
+  end
+
+  ispp_sync u_status_acknowledge_sync (
+    .clk   (tck),
+    .rst_n (1'b1),
+    .d     (status_acknowledge),
+    .q     (status_acknowledge_sync)
+  );
+
+  assign status_answered = status_acknowledge_sync == status_request;
+
+  always_ff @(posedge tck) begin
+    if (state == TEST_LOGIC_RESET) begin
+      status_request <= 1'b0;
+      status_primed  <= 1'b0;
+    end else if (status_answered) begin
+      status_request <= ~status_request;
+      status_primed  <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_word <= '0;
+    end else if (state != TEST_LOGIC_RESET && status_answered && status_primed) begin
+      status_word <= status_snapshot;
+    end
   end
 
   ispp_sync u_acknowledge_sync (
@@ -138,16 +190,15 @@ module ispp_tap (
   end
 
   // Capture and shift the data register
-  // The MBIST fail flags are read without a synchronizer, but only while the
-  // synchronized done is 1, when they stay constant until the next run ends.
+  // The fail flags read 0 unless the same snapshot shows MBIST done.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       case (instruction)
         IDCODE:       dr_shift <= IDCODE_VALUE;
-        MBIST_RESULT: dr_shift <= {14'd0, status_sync[8], status_sync[9], status_sync[9] ? mbist_fail : 16'd0};
-        STATUS:       dr_shift <= {21'd0, status_sync};
+        MBIST_RESULT: dr_shift <= {14'd0, status_word[8], status_word[9], status_word[9] ? status_word[26:11] : 16'd0};
+        STATUS:       dr_shift <= {21'd0, status_word[10:0]};
         default:      dr_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin

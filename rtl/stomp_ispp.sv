@@ -102,6 +102,7 @@ module stomp_ispp (
   logic                  clk_in_reset;
   logic                  hclk_rst_n;
   logic                  hclk_open;
+  logic                  hclk_clear_next;
 
   // register file to bridge
   logic                  command_flag;
@@ -200,16 +201,17 @@ module stomp_ispp (
   /* verilator lint_on UNUSEDSIGNAL */
 
   ispp_reset_sync u_reset_sync (
-    .clk            (clk),
-    .hclk           (hclk),
-    .rst_n          (rst_n),
-    .hresetn        (hresetn),
-    .test_mode      (test_mode),
-    .clk_rst_n      (clk_rst_n),
-    .clk_open       (clk_open),
-    .clk_in_reset   (clk_in_reset),
-    .hclk_rst_n     (hclk_rst_n),
-    .hclk_open      (hclk_open)
+    .clk             (clk),
+    .hclk            (hclk),
+    .rst_n           (rst_n),
+    .hresetn         (hresetn),
+    .test_mode       (test_mode),
+    .clk_rst_n       (clk_rst_n),
+    .clk_open        (clk_open),
+    .clk_in_reset    (clk_in_reset),
+    .hclk_rst_n      (hclk_rst_n),
+    .hclk_open       (hclk_open),
+    .hclk_clear_next (hclk_clear_next)
   );
 
   ispp_ahb_regs #(
@@ -265,6 +267,7 @@ module stomp_ispp (
     .scan_en         (scan_en),
     .clk_open        (clk_open),
     .hclk_open       (hclk_open),
+    .hclk_clear_next (hclk_clear_next),
     .command_flag    (command_flag),
     .command_program (command_program),
     .command_mbist   (command_mbist),
@@ -375,6 +378,7 @@ module stomp_ispp (
   assign mbist_fail_status = mbist_starting ? 16'd0 : mbist_fail;
 
   ispp_tap u_tap (
+    .clk               (clk),
     .tck               (tck),
     .trst_n            (trst_n),
     .tms               (tms),

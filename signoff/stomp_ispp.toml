@@ -79,14 +79,14 @@ reason = "the flow swaps flops for scan flops and stitches the chains by placeme
 # TAP crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist_seq.busy", "u_mbist_seq.done", "u_pass_decision.result_pass", "u_start_ctrl.plane_busy", "u_reset_sync.clk_in_reset", "u_start_ctrl.tap_acknowledge", "u_tap.mbist_request"]
-reason = "clk status and the MBIST start acknowledge reach the TAP through two tck flip-flops each, and the TAP's held start request reaches clk through two clk flip-flops"
+from = ["u_start_ctrl.tap_acknowledge", "u_tap.mbist_request", "u_tap.status_request", "u_tap.status_acknowledge"]
+reason = "the MBIST start request and its acknowledge, and the status word's request and acknowledge, each cross through two flip-flops of the receiving clock"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist_seq.result_fail"]
-to = ["u_tap.dr_shift"]
-reason = "the TAP captures the MBIST fail flags only while its synchronized done is 1, and the flags stay constant from done until the next run starts"
+from = ["u_tap.status_snapshot"]
+to = ["u_tap.status_word"]
+reason = "the TAP copies the clk status snapshot only once its synchronized acknowledge equals its request, and clk changes the snapshot only on the edge that changes that acknowledge"
 
 [[crossing]]
 scheme = "other"
