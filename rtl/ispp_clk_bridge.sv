@@ -131,9 +131,9 @@ module ispp_clk_bridge (
   // on the third hclk edge that samples hresetn low. The clear reaches the
   // register through its asynchronous clear, which no setup or hold check
   // covers, so the copy skips the clk edge of that hclk edge and the middle
-  // clk edge after it. During the clear and after its release the number is
-  // held at 0 and copied, so a read in the first hclk cycle after the release
-  // selects entry 0 of plane 0.
+  // clk edges before and after it. During the clear and after its release
+  // the number is held at 0 and copied, so a read in the first hclk cycle
+  // after the release selects entry 0 of plane 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_started <= 1'b0;
