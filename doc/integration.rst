@@ -120,7 +120,8 @@ others running.
      - Any time. The domain leaves reset on the third rising ``clk`` edge.
    * - ``hresetn``
      - ``hclk``
-     - Any time, low at four rising ``hclk`` edges at least
+     - Any time, low at four rising ``hclk`` edges at least, and once risen
+       high at three rising ``hclk`` edges at least before it falls again
      - On a rising ``hclk`` edge, as AHB-Lite requires. Its recovery and
        removal are timed.
    * - ``trst_n``

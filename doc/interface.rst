@@ -34,7 +34,8 @@ Clocks and resets
      - in
      - Reset of the ``hclk`` domain, active low. It may fall at any time,
        stays low at four rising ``hclk`` edges at least and rises on a rising
-       edge of ``hclk``.
+       edge of ``hclk``. Once it has risen, ``hresetn`` stays high at three
+       rising ``hclk`` edges at least before it falls again.
    * - ``trst_n``
      - in
      - Reset of the TAP, active low, asynchronous.
@@ -54,25 +55,36 @@ returns both pumps to the state that waits for ``pump_ready`` low. The
 resets the domain directly.
 
 ``hresetn`` clears the ``hclk`` registers. Its fall is sampled by three
-``hclk`` flip-flops: the ``hclk`` to ``clk`` crossings are closed on the second
-rising ``hclk`` edge after the fall and the registers are cleared on the third.
-The clear lasts from that edge until ``hresetn`` rises, so ``hresetn`` must be
-low at four rising ``hclk`` edges at least. A shorter low clears no register,
-or, released just after the third edge, can clear some registers and not
-others. Its rise takes effect at once, so a transfer whose address phase is in the first
-``hclk`` cycle after the release is accepted. While ``hresetn`` is low no
-transfer is accepted. From the first rising ``hclk`` edge that samples
+``hclk`` flip-flops: the ``hclk`` to ``clk`` crossings of commands and
+bad-column writes are closed on the second rising ``hclk`` edge after the fall
+and the registers are cleared on the third. The clear lasts from that edge
+until ``hresetn`` rises, so ``hresetn`` must be low at four rising ``hclk``
+edges at least. A shorter low clears no register, or, released just after the
+third edge, can clear some registers and not others. Once it has risen,
+``hresetn`` stays high at three rising ``hclk`` edges at least before it falls
+again. Its rise takes effect at once, so a transfer whose address phase is in
+the first ``hclk`` cycle after the release is accepted. While ``hresetn`` is
+low no transfer is accepted. From the first rising ``hclk`` edge that samples
 ``hresetn`` low, ``hreadyout`` is 1 and ``hresp`` is 0, so a data phase still
 under way ends on the next edge with OKAY, and the data of a read that ends so
-is undefined. A program operation that is running is not disturbed, because
-each plane copies its parameters and the top copies the plane's allowed-fail
-limits when the command is accepted.
+is undefined. A write whose data phase ends on that edge takes effect. A
+program operation that is running is not disturbed, because each plane copies
+its parameters and the top copies the plane's allowed-fail limits when the
+command is accepted.
 
 ``trst_n`` puts the TAP into Test-Logic-Reset with IDCODE as the instruction.
 An MBIST run that the TAP started goes on. ``trst_n`` clears the TAP's
 registers directly, so it must be released with ``tms`` at 1 or with ``tck``
 stopped. The controller then stays in Test-Logic-Reset whatever edge the
 release meets.
+
+The ``clk`` reset ends the TAP's MBIST start handshake. A TAP start whose
+Update-DR lies less than four ``clk`` cycles before the domain enters reset
+has either started MBIST, and the reset stops the run, or is dropped. A TAP
+start whose Update-DR comes while the domain is in reset, or less than three
+``tck`` cycles after it leaves reset, is dropped. A dropped start has no
+effect and sets no ``IRQ_STATUS`` bit, so no MBIST run follows a ``clk`` reset
+unless it is started after it.
 
 Page-buffer ports
 -----------------
@@ -146,10 +158,11 @@ Program operation
 A program operation on plane ``P`` runs as follows after the command is
 accepted.
 
-1. Page load. ``pbP_cache_ready`` is 1 until 512 words have been taken: words
-   0 to 255 are the lower page of page words 0 to 255, and words 256 to 511
-   are the upper page. The page buffer may leave gaps. The inhibit bit of each
-   cell is set to 1 for an erased cell and for a cell in a bad column
+1. Page load. ``pbP_cache_ready`` is 1 until 511 words have been taken, then
+   1 in every other cycle until the 512th is taken, and 0 once it has been:
+   words 0 to 255 are the lower page of page words 0 to 255, and words 256 to
+   511 are the upper page. The page buffer may leave gaps. The inhibit bit of
+   each cell is set to 1 for an erased cell and for a cell in a bad column
    (see ``BCM_DATA``), and to 0 for every other cell.
 2. If ``LEVEL_MASK`` is 0, the operation ends here and passes, with no pulse.
    Otherwise the plane requests a pump and starts the first mask-out.
@@ -183,7 +196,13 @@ rising ``clk`` edge after the edge on which ``pbP_pulse`` falls, so one cycle
 with both outputs at 0 lies between them. The sense request of each further
 level in the loop is registered on the tenth edge after the edge that captured
 sense word 255 of the previous pass. Neither latency depends on
-``PULSE_WIDTH``, on gaps in the sense words or on the other planes.
+``PULSE_WIDTH``, on gaps in the sense words or on the other planes. The
+first mask word is registered on the ninth rising ``clk`` edge after the
+edge that takes the 512th cache word, and the plane's first pump request is
+registered in the arbiter on the sixth, where a free pump is granted on the
+same edge. The first mask word of a later loop is registered on the twelfth
+edge after the edge that captured sense word 255 of the loop's last verify
+pass.
 
 The page buffer starts the sense words of a request no earlier than two
 cycles after ``pbP_sense_req`` and sends all 256 within 2 us. A verify pass
@@ -312,7 +331,8 @@ cleared by ``hresetn``. Unused bits read 0 and writes to them are ignored.
      - RO
      - clk
      - 0
-     - [3:0] plane busy; [7:4] plane result pass (last operation);
+     - [3:0] plane busy; [7:4] plane result pass (result of the plane's
+       last operation that ended, kept while the next one runs);
        [8] MBIST busy; [9] MBIST done; [10] MBIST pass
    * - 0x008
      - ``IRQ_STATUS``
@@ -392,7 +412,8 @@ cleared by ``hresetn``. Unused bits read 0 and writes to them are ignored.
      - clk
      - 0
      - [7:0] pulse count; [15:8] DAC code of the next pulse; [18:16]
-       active-level mask; [19] busy; [20] result pass
+       active-level mask; [19] busy; [20] result pass (result of the
+       plane's last operation that ended, kept while the next one runs)
    * - 0x104 + 0x10 P + 4 (L-1)
      - ``FAIL_COUNT``\ L (L = 1 to 3)
      - RO
@@ -432,7 +453,8 @@ word and lane as a bad column, which is inhibited from the start. A write of
 ``BCM_DATA`` writes the entry that ``BCM_INDEX`` selects and then advances the
 entry field by one, wrapping from ``BAD_COLUMNS`` - 1 to 0. A read of
 ``BCM_DATA`` returns the selected entry and does not advance. An entry number
-of ``BAD_COLUMNS`` or more reads 0 and is not written. The map of a plane that
+of ``BAD_COLUMNS`` or more reads 0 and is not written, and a write there
+still advances the entry field, 127 wrapping to 0. The map of a plane that
 is busy is read-only: a write to it is dropped with an OKAY response, and the
 entry field still advances. ``rst_n`` clears every entry.
 
@@ -476,6 +498,12 @@ Where requests meet
      - ERROR, no effect.
    * - A bad-column write to a busy plane
      - Dropped, OKAY; the entry field advances.
+   * - A ``COMMAND`` or ``BCM_DATA`` write to a plane whose operation is
+       ending
+     - The plane's state when the write reaches the ``clk`` domain decides.
+       A write that ends before a ``STATUS`` read shows the plane idle may
+       find it busy or idle, and one that ends after such a read finds it
+       idle.
 
 Every refused start sets ``IRQ_STATUS[5]``.
 
@@ -690,7 +718,8 @@ requests meet). An Update-DR with 0 has no effect.
    * - [3:0]
      - Plane busy, bit ``P`` for plane ``P``
    * - [7:4]
-     - Result pass of each plane's last operation
+     - Result pass of each plane: result of the plane's last operation
+       that ended, kept while the next one runs
    * - [8]
      - MBIST busy
    * - [9]
@@ -704,11 +733,18 @@ Bits [9:0] of the status register mean what bits [9:0] of the AHB-Lite
 ``STATUS`` register mean. Bit 10 differs, because ``STATUS[10]`` over AHB-Lite
 is the MBIST pass.
 
-The TAP sees ``clk`` status through two-flip-flop synchronizers, so a captured
-value can be up to three ``tck`` cycles old. The fail flags are captured
-without a synchronizer, and only while the synchronized done is 1, when they
-no longer change. An MBIST start from the TAP reaches the ``clk`` domain
-within four ``clk`` cycles after Update-DR.
+The TAP takes the ``clk`` status, bits [10:0] of the status register and the
+MBIST busy, done and fail flags, as one word: it toggles a request that
+``clk`` samples through two flip-flops, and ``clk`` answers on one edge with a
+snapshot of the whole word and an acknowledge, which the TAP samples through
+two flip-flops before it copies the snapshot. Captures read the last copy, so
+every captured value is the state that the ``clk`` domain had at one rising
+``clk`` edge, up to six ``tck`` cycles old, and both registers read the same
+copy. The handshake runs while the ``clk`` domain is in reset, so the
+captures then show bit 10 at 1 with the cleared status. A copy is taken every
+three ``tck`` cycles while ``clk`` answers within one ``tck`` cycle, which
+holds with ``tck`` at 20 MHz. An MBIST start from the TAP reaches the ``clk``
+domain within four ``clk`` cycles after Update-DR.
 
 Test ports
 ----------

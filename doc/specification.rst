@@ -188,13 +188,19 @@ which pass through an AND with NOT ``test_mode`` after their port registers.
    * - ``op_busy``, ``op_done``, ``op_pass``, ``op_pulse_count``,
        ``op_active_mask``
      - north
-     - ``op_busy`` is 1 from the cycle after ``op_start`` until the operation
-       ends. ``op_done`` is a one-cycle pulse at the end, and ``op_pass`` is
-       valid from it until the next ``op_start``. The others are live status.
+     - ``op_busy`` is 1 from the second cycle after ``op_start`` until the
+       operation ends, and ``op_pulse_count``, ``op_active_mask`` and
+       ``pump_dac`` take the new operation's values in that cycle.
+       ``op_done`` is a one-cycle pulse at the end, and ``op_pass`` is
+       valid from it until the next ``op_start``. The others are live
+       status.
    * - ``op_count_valid``, ``op_fail_count``, ``op_count_level``,
        ``op_count_last``, ``op_count_others_failed``, ``op_count_limit``
      - north
      - Final count of a verify pass at E4 (see Verify pipeline), one cycle.
+       ``op_count_others_failed`` is 1 when a level verified earlier in the
+       same loop failed, and ``op_count_limit`` when the pulse count has
+       reached ``LOOP_LIMIT`` (0 counts as 1).
    * - ``op_decision_valid``, ``op_decision_pass``
      - north
      - Pass decision from the top at E6, one cycle.
@@ -212,7 +218,8 @@ which pass through an AND with NOT ``test_mode`` after their port registers.
      - Bad-column map access. The write data is {valid, word[7:0],
        lane[5:0]}. An entry is written only if the index is below
        ``BAD_COLUMNS`` and the plane is not busy. Read data is registered and
-       valid two cycles after the index settles.
+       valid two cycles after the index settles. A write in the cycle of
+       ``op_start`` is used by that operation's page load.
    * - ``bist_*``
      - north
      - MBIST broadcast and the four fail flags (see MBIST).
