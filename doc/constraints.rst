@@ -314,30 +314,36 @@ configuration:
      - synchroniser
      - every mode
      - two ``clk`` flip-flops in the arbiter
-   * - ``clk`` status (``u_mbist_seq.busy``, ``u_mbist_seq.done``,
-       ``u_pass_decision.result_pass``, ``u_start_ctrl.plane_busy``,
-       ``u_reset_sync.clk_in_reset``) and ``u_start_ctrl.tap_acknowledge``
+   * - ``u_start_ctrl.tap_acknowledge``
      - synchroniser
      - every mode
-     - two ``tck`` flip-flops each in the TAP
+     - two ``tck`` flip-flops in the TAP
    * - ``u_tap.mbist_request``
      - synchroniser
      - every mode
      - two ``clk`` flip-flops in the start control, and the request is held
        until its acknowledge returns
-   * - ``u_mbist_seq.result_fail``
+   * - ``u_tap.status_request``, ``u_tap.status_acknowledge``
+     - synchroniser
+     - every mode
+     - the status word's handshake: two ``clk`` flip-flops for the TAP's
+       request, two ``tck`` flip-flops for the ``clk`` acknowledge
+   * - ``u_tap.status_snapshot``
      - qualified
      - every mode
-     - captured into ``u_tap.dr_shift`` only while the synchronized MBIST
-       done is 1, and constant from done until the next run starts
+     - copied into ``u_tap.status_word`` only once the synchronized
+       acknowledge equals the request; ``clk`` changes the snapshot only on
+       the edge that changes the acknowledge
    * - ``trst_n``
      - other
      - every mode
      - clears the TAP asynchronously and must be released with ``tms`` at 1
 
-``trst_n`` reaches every TAP register directly. Its release is safe only
-because Test-Logic-Reset with ``tms`` at 1 holds every TAP register, so you
-must release ``trst_n`` with ``tms`` at 1 (or with ``tck`` stopped).
+``trst_n`` reaches every TAP register but the status handshake's directly.
+Its release is safe only because Test-Logic-Reset with ``tms`` at 1 holds
+every TAP register, so you must release ``trst_n`` with ``tms`` at 1 (or with
+``tck`` stopped). The status handshake has no reset: Test-Logic-Reset sets its
+request to 0 on ``tck`` edges, so the request never changes between edges.
 
 ``hclk`` and ``clk`` need no entry because they are related and timed
 together. Outputs of the planes become ``clk`` signals once the plane's

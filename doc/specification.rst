@@ -528,8 +528,11 @@ Interface specification, section Clocks and resets.
 
 The assertion of ``rst_n`` and of ``hresetn`` is sampled by three flip-flops
 of its own domain before it acts. The crossings between ``hclk`` and ``clk``
-are closed one edge before the domain is cleared, so that no register on the
-other side samples a value while it is being cleared. The flag that marks the
+are closed one edge before the domain is cleared, and the ``clk`` copy of the
+bad-column entry number, which stays open so that a read in the first
+``hclk`` cycle after the release selects the cleared entry, skips the three
+``clk`` edges around the start of the ``hclk`` clear, so that no register on
+the other side samples a value while it is being cleared. The flag that marks the
 ``clk`` domain in reset is a ``clk`` flip-flop, because the sampled reset is
 itself synchronous to ``clk``, so it reaches ``hclk`` logic as a timed path
 between the two synchronous clocks. A two-flip-flop synchronizer there would
