@@ -36,6 +36,9 @@ check lock signoff lock
 check top-function signoff run signoff/stomp_ispp.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/top-function
 check plane-function signoff run signoff/ispp_plane.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/plane-function
 
+# Check that the TAP captures one clk state at a time
+check tap-status bash tests/tap_status.sh
+
 # Place the partition and check its floorplan
 check plane-place make ispp_plane-place
 check plane-floorplan make ispp_plane-check
