@@ -274,6 +274,32 @@ With the fault in the first cycle after the clear, the earlier release checks
 reach the bench's limit of 40 failures before the four-edge case, so that run
 was repeated with a limit of 1,000.
 
+TAP status crossing
+-------------------
+
+The top bench changes the ``clk`` status bits on one edge with no delay
+between them, so it cannot show a capture that mixes two ``clk`` states. A
+unit bench, ``tb/tap_status_tb.sv``, drives ``ispp_tap`` alone through
+``tms``, ``tdi`` and ``tdo``. Each new ``clk`` state takes effect on a ``clk``
+edge, and each status bit and fail flag reaches the TAP 0 to 6 ns after that
+edge, the skew of a crossing within one ``clk`` period. Directed changes put
+that skew 1 ns before and 2 ns after a ``tck`` edge, or in mid-cycle, zero to
+six ``tck`` edges before Capture-DR: a plane's busy and pass falling on one
+edge, MBIST busy and done at the start and at the end of a run, and a ``clk``
+reset that raises ``clk_in_reset`` and clears done and the flags on one edge.
+Random states with random skews and visits to Test-Logic-Reset follow. Every
+STATUS and MBIST_RESULT capture must equal one state that the ``clk`` domain
+had, at most six ``tck`` cycles old. ``tests/tap_status.sh`` runs four seeds,
+at a ``tck`` period of 50 ns twice and at two random periods from 50 to 80
+ns, and is the CI check ``tap-status``.
+
+On the TAP with a two-flip-flop synchronizer for each status bit (commit
+474819b) it failed 343 of 2,384 captures, among them every directed case with
+the skew on the ``tck`` edge two before Capture-DR, and MBIST_RESULT read done
+with the fail flags already cleared. On the TAP with the status handshake all
+2,384 passed, with ages up to 5.90 ``tck`` cycles (record
+``runs/tap_status_unit.txt``).
+
 Mutants
 -------
 
