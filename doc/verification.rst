@@ -31,8 +31,9 @@ Runs
        pulses.
    * - reset_hclk
      - ``hresetn`` alone during a program and in the wait state of a read,
-       ``BCM_DATA`` reads met by ``hresetn``, and ``hresetn`` low at exactly
-       four ``hclk`` edges (see AHB-Lite checks).
+       ``BCM_DATA`` reads met by ``hresetn``, transfers in the first cycles
+       after ``hresetn`` low at five ``hclk`` edges, and ``hresetn`` low at
+       exactly four ``hclk`` edges (see AHB-Lite checks).
    * - reset_tck
      - ``trst_n`` alone during a program, in Shift-DR and during an MBIST
        run that the TAP started.
@@ -136,6 +137,19 @@ plane models while nothing changes them.
      - The register model, with the ``hclk`` registers at their reset values
        and the maps unchanged, and the first transfer ending as one whose
        address phase was taken in the first cycle
+   * - reset_hclk
+     - Plane 0 entry 0 at 0x4A25 and entry 5 at 0, ``BCM_INDEX`` at plane 2,
+       entry 5, then ``hresetn`` low at five rising ``hclk`` edges and
+       released 1 ns after the fifth, seven times. The first transfer is a
+       ``BCM_DATA`` read with its address phase 0, 1, 2 or 3 cycles after
+       the release, or in the first cycle a read of ``BCM_INDEX``, a write of
+       ``BCM_INDEX`` (plane 2, entry 5) or a read of ``STATUS``. A
+       ``BCM_DATA`` read and a ``BCM_INDEX`` read follow it.
+     - The register model, so that each ``BCM_DATA`` read returns the entry
+       that the cleared or newly written ``BCM_INDEX`` selects (0x00004A25
+       for plane 0 entry 0), the first transfer ending as one whose address
+       phase was taken in its planned cycle, and the number of edges that
+       sampled ``hresetn`` low
    * - reset_hclk
      - ``hresetn`` low at exactly four rising ``hclk`` edges, twice, after a
        program has set ``IRQ_STATUS[0]`` and every writable ``hclk`` register
@@ -273,6 +287,37 @@ with one fault, each in a bench run of the top:
 With the fault in the first cycle after the clear, the earlier release checks
 reach the bench's limit of 40 failures before the four-edge case, so that run
 was repeated with a limit of 1,000.
+
+The checks of the five-edge case were seen to fail on a copy of the RTL with
+one fault in the ``hclk`` to ``clk`` bridge (``ispp_clk_bridge``), or on a copy
+of the bench with one fault, in a bench run of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Failing checks
+   * - The bridge copies the entry number only while the synchronized
+       ``hresetn`` is 1, so it holds the number from before the clear until
+       the second ``hclk`` edge after the release
+     - reset_hclk
+     - ``transfers from 0 cycles after hresetn, trial 0:  read of 0x084
+       (transfer 0) is 0x00000000, expected 0x00004a25``, and no other
+       check. The reads from one cycle after the release on pass.
+   * - Bench: trial 1 starts one ``hclk`` cycle later than planned
+     - reset_hclk
+     - ``transfer 1 cycles after hresetn ended 12 cycles after the
+       release``
+   * - Bench: the register model is not cleared in trial 2
+     - reset_hclk
+     - ``transfers from 2 cycles after hresetn, trial 2:  read of 0x084
+       (transfer 0) is 0x00004a25, expected 0x00004c33``, the same for
+       transfer 1, and the ``BCM_INDEX`` read (0x00000000, expected
+       0x00000205)
+   * - Bench: ``hresetn`` low at six edges in trial 3
+     - reset_hclk
+     - ``hresetn was low at 6 rising hclk edges, planned 5``
 
 TAP status crossing
 -------------------

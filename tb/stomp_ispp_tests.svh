@@ -1331,6 +1331,7 @@
     report_planes(4'hF);
     expect_irq_status('hF, "after the planes ended");
     test_bcm_read_reset();
+    test_first_bcm_read();
     test_shortest_hresetn();
   endtask
 
@@ -1465,6 +1466,65 @@
         items.push_back(make_transfer(1, REG_BCM_INDEX, (plane << 8) | ((entry + 1) % BAD_COLUMNS)));
       end
       run_against_model(items, $sformatf("plane %0d map after the hresetn sweep", plane));
+    end
+  endtask
+
+  // Transfers in the first hclk cycles after hresetn low at five edges, with BCM_INDEX at plane 2 entry 5 before it.
+  // The cleared index selects plane 0 entry 0 from the first cycle after the release, and plane 0 entry 5 holds 0.
+  // Trials 0 to 3 start a BCM_DATA read 0 to 3 cycles after the release; trials 4 to 6 start with another transfer.
+  task automatic test_first_bcm_read();
+    logic [11:0] first_addresses[7] = '{REG_BCM_DATA, REG_BCM_DATA, REG_BCM_DATA, REG_BCM_DATA, REG_BCM_INDEX, REG_BCM_INDEX,
+                                        REG_STATUS};
+    bit first_writes[7] = '{0, 0, 0, 0, 0, 1, 0};
+    int delays[7] = '{0, 1, 2, 3, 0, 0, 0};
+    transfer_t items[$];
+
+    progress("reset_hclk: BCM_DATA and other transfers in the first cycles after hresetn");
+    items = {};
+    items.push_back(make_transfer(1, REG_BCM_INDEX, 'h005));
+    items.push_back(make_transfer(1, REG_BCM_DATA, 'h0000));
+    items.push_back(make_transfer(1, REG_BCM_INDEX, 'h205));
+    items.push_back(make_transfer(1, REG_BCM_DATA, 'h4C33));
+    items.push_back(make_transfer(1, REG_BCM_INDEX, 'h000));
+    items.push_back(make_transfer(1, REG_BCM_DATA, 'h4A25));
+    run_against_model(items, "entries before the releases");
+
+    foreach (delays[trial]) begin
+      longint release_edge;
+      transfer_t first;
+      string how;
+
+      // Select plane 2 entry 5
+      items = {};
+      items.push_back(make_transfer(1, REG_BCM_INDEX, 'h205));
+      items.push_back(make_transfer(0, REG_BCM_DATA));
+      items.push_back(make_transfer(0, REG_BCM_INDEX));
+      run_against_model(items, $sformatf("plane 2 entry 5 selected before hresetn, trial %0d", trial));
+
+      // Hold hresetn low at five edges and release it 1 ns after the fifth
+      @(posedge hclk);
+      @(negedge clk);
+      hresetn = 0;
+      repeat (5) @(posedge hclk);
+      release_edge = cycle;
+      hresetn <= #1 1'b1;
+      registers.hclk_reset();
+
+      // Start the first transfer in the cycle after the release plus the delay
+      repeat (delays[trial]) @(posedge hclk);
+      items = {};
+      items.push_back(make_transfer(first_writes[trial], first_addresses[trial], 'h205));
+      items.push_back(make_transfer(0, REG_BCM_DATA));
+      items.push_back(make_transfer(0, REG_BCM_INDEX));
+      run_against_model(items, $sformatf("transfers from %0d cycles after hresetn, trial %0d", delays[trial], trial), 1);
+      first = items[0];
+      if (first.write) how = "write";
+      else how = $sformatf("read, 0x%08h,", first.rdata);
+      progress($sformatf("reset_hclk: 0x%03h %s address phase %0d hclk cycles after the release, then BCM_DATA 0x%08h", first.address, how,
+                         delays[trial], items[1].rdata));
+      check(hresetn_low_edges == 5, $sformatf("hresetn was low at %0d rising hclk edges, planned 5", hresetn_low_edges));
+      check(first.end_edge == release_edge + 2 * delays[trial] + 2 + 2 * (ahb_wait_states(first.address, first.write) + 1),
+            $sformatf("transfer %0d cycles after hresetn ended %0d cycles after the release", delays[trial], first.end_edge - release_edge));
     end
   endtask
 
