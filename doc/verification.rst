@@ -27,8 +27,9 @@ Runs
    * - reset_clk
      - ``rst_n`` alone in a pulse, a mask-out and a verify pass, accesses
        during the reset and in the first cycle after it, the reset swept
-       across reads, and ``test_mode`` raised during a program and during
-       pulses.
+       across reads, ``test_mode`` raised during a program and during
+       pulses, and MBIST starts from the TAP around the reset (see TAP start
+       and the clk reset).
    * - reset_hclk
      - ``hresetn`` alone during a program and in the wait state of a read,
        ``BCM_DATA`` reads met by ``hresetn``, transfers in the first cycles
@@ -318,6 +319,89 @@ of the bench with one fault, in a bench run of the top:
    * - Bench: ``hresetn`` low at six edges in trial 3
      - reset_hclk
      - ``hresetn was low at 6 rising hclk edges, planned 5``
+
+TAP start and the clk reset
+---------------------------
+
+The reset_clk run ends with MBIST starts from the TAP that meet the ``clk``
+reset. U is the first rising ``clk`` edge after the falling ``tck`` edge of
+Update-DR. The bench counts the edges at which the domain enters and leaves
+reset as the Interface specification defines them, and changes the ``tck``
+period between cases, so that Update-DR falls at several phases of ``clk``.
+After each reset it polls ``MBIST_STATUS`` every 200 ``clk`` cycles for
+3,000 cycles, longer than a whole March C- run, and starts a program with
+``LEVEL_MASK`` 0 on one plane in that time. A run after the reset shows in
+``MBIST_STATUS``, refuses the program command (``IRQ_STATUS[5]``) or ends
+(``IRQ_STATUS[4]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Checked
+   * - Update-DR of MBIST_START with 1, then the domain enters reset at U+5
+       to U+13 with ``rst_n`` low for 4 to 11 cycles, at ``tck`` periods of
+       50 and 77 ns (18 trials)
+     - The place of the reset, ``MBIST_STATUS`` at 0 throughout, the program
+       started and ended, and ``IRQ_STATUS`` holding that plane's end alone
+   * - Update-DR while the domain is in reset: ``rst_n`` low for four cycles
+       from half a ``tck`` cycle before it (50 and 77 ns), or from before the
+       instruction is loaded until just after U (50 ns)
+     - Update-DR inside the reset, then as above
+   * - Update-DR at least ten ``tck`` cycles after the domain left reset, at
+       50 and 77 ns
+     - ``MBIST_STATUS`` at 0x00020000 at the first ``hclk`` edge from U+4
+       on, then a clean run to done, ``IRQ_STATUS`` at 0x10 and MBIST_RESULT
+       over the TAP
+
+An Update-DR in the first ten ``tck`` cycles after the domain leaves reset is
+not tested.
+
+The checks were seen to fail on a copy of the RTL with one fault in the start
+control (``ispp_start_ctrl``), or on a copy of the bench with one fault, in a
+bench run of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Failing checks
+   * - The ``clk`` reset clears the TAP start synchronizer and its
+       acknowledge to 0, so a request that the TAP still holds when the
+       domain leaves reset starts a run
+     - reset_clk
+     - ``TAP start, reset 5 edges after it, tck 50.0 ns: MBIST_STATUS
+       0x00020000 16 cycles after the clk domain left reset, expected 0``,
+       ``planes 0001 did not end within 100 cycles`` and ``IRQ_STATUS TAP
+       start, reset 5 edges after it, tck 50.0 ns: after the program command
+       is 0x00000030, expected 0x00000001``. The same three fail in 8 of the
+       18 sweep trials (at 50 ns only with the reset at U+5, at 77 ns with
+       the reset at U+5 to U+10 and U+13) and in all three trials with
+       Update-DR inside the reset. The trials ten ``tck`` cycles after the
+       reset pass.
+   * - Bench: ``rst_n`` falls one edge early at 50 ns with the reset at U+5
+       and U+6
+     - reset_clk
+     - ``TAP start, reset 5 edges after it, tck 50.0 ns: reset placed from
+       U+4 to U+8``, and the same at U+6
+   * - Bench: the long reset ends before the instruction is loaded
+     - reset_clk
+     - ``TAP start in the clk reset, long reset, tck 50.0 ns: Update-DR
+       outside the reset from U-111 to U-103``, then the three checks of a
+       run after the reset
+   * - Bench: at 50 ns, Update-DR 5.5 ``tck`` cycles after the reset, and
+       the ``MBIST_STATUS`` read started half a ``tck`` cycle before it
+     - reset_clk
+     - ``TAP start ten tck cycles after the clk reset, tck 50.0 ns: Update-DR
+       322.4 ns after the reset`` and ``... MBIST_STATUS at U-6 is
+       0x00000000, expected 0x00020000``
+   * - Bench: at 77 ns, the ``MBIST_STATUS`` read one ``hclk`` cycle late,
+       and a ``COMMAND`` write of bit 8 during the run
+     - reset_clk
+     - ``TAP start ten tck cycles after the clk reset, tck 77.0 ns:
+       MBIST_STATUS sampled at U+7`` and ``IRQ_STATUS ... after the run is
+       0x00000030, expected 0x00000010``
 
 TAP status crossing
 -------------------

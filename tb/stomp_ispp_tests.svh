@@ -1267,6 +1267,198 @@
     end
     check(covered == 4'hF, $sformatf("test_mode met the pulses of planes %b only", covered));
     program_planes(4'b0101, config_value, 60000, "reset_clk: after test_mode");
+    test_tap_start_reset();
+  endtask
+
+  // Check that no MBIST run follows a clk reset for longer than a whole run, while a program command on one plane is
+  // taken. A run shows in MBIST_STATUS, refuses the command or sets IRQ_STATUS[4].
+  task automatic expect_no_mbist_after_reset(int plane, program_config_t config_value, string what);
+    longint leave_edge = reset_leave_edge;
+    longint seen_edge = -1;
+    logic [31:0] seen_value = '0;
+    logic [31:0] value;
+
+    issue_program(4'(1) << plane, config_value);
+    while (cycle < leave_edge + MBIST_CYCLES_MAX + 1) begin
+      ahb.read(REG_MBIST_STATUS, value);
+      if (value !== 0 && seen_edge < 0) begin
+        seen_edge = ahb.last_end_edge;
+        seen_value = value;
+      end
+      wait_cycles(200);
+    end
+    check(seen_edge < 0, $sformatf("%s: MBIST_STATUS 0x%08h %0d cycles after the clk domain left reset, expected 0", what,
+                                   seen_value, seen_edge - leave_edge));
+    wait_planes(4'(1) << plane, 100);
+    expect_irq_status(32'(1) << plane, {what, ": after the program command"});
+    clear_irq('h3F);
+  endtask
+
+  // Name a clk edge by its distance from Update-DR's edge U
+  function automatic string from_update(longint edge_number, longint update_edge);
+    if (edge_number < update_edge) return $sformatf("U-%0d", update_edge - edge_number);
+    return $sformatf("U+%0d", edge_number - update_edge);
+  endfunction
+
+  // Phase of the present time after the last rising clk edge
+  function automatic real clk_phase_ns();
+    return $realtime - $floor($realtime / period_ns) * period_ns;
+  endfunction
+
+  // MBIST starts from the TAP around the clk reset. The TAP holds its request until it sees the acknowledge, so a
+  // request still held when the domain leaves reset must not start a run. Sweeps put the domain into reset 5 to 13 clk
+  // edges after Update-DR (U, the first clk edge after its falling tck edge), with rst_n low 4 to 11 cycles, at tck
+  // periods of 50 and 77 ns.
+  task automatic test_tap_start_reset();
+    program_config_t short_config = make_config('h40, 'h04, 16, 'h0, 'h10, 0, 0, 0);
+    real periods[2] = '{50.0, 77.0};
+    int trial = 0;
+    logic [63:0] unused;
+
+    progress("reset_clk: MBIST starts from the TAP met by the clk reset");
+    configure(short_config);
+    clear_irq('h3F);
+
+    foreach (periods[period_index]) begin
+      for (int offset = 0; offset <= 8; offset++) begin
+        int low_cycles = 4 + (offset * (3 + 2 * period_index) + period_index) % 8;
+        string what = $sformatf("TAP start, reset %0d edges after it, tck %0.1f ns", 5 + offset, periods[period_index]);
+        longint update_edge;
+        realtime previous;
+        real phase;
+
+        // Move the tck phase
+        tap.half_period = periods[period_index] / 2.0;
+        repeat (trial % 3) tap.move(0);
+
+        // Update-DR, then rst_n falls after edge U+2+offset and rises low_cycles later
+        tap.instruction(IR_MBIST_START);
+        previous = tap.update_fall_time;
+        fork
+          tap.shift_dr(1, 64'h1, unused);
+          begin
+            wait (tap.update_fall_time != previous);
+            @(negedge tck);
+            update_edge = cycle;
+            phase = clk_phase_ns();
+            repeat (3 + offset) @(posedge clk);
+            @(negedge clk);
+            rst_n = 0;
+            repeat (low_cycles) @(posedge clk);
+            @(negedge clk);
+            rst_n = 1;
+          end
+        join
+        while (domain_in_reset || rst_n !== 1'b1) @(posedge clk);
+        wait_cycles(1);
+        progress($sformatf("reset_clk: %s, Update-DR %0.2f ns after a clk edge, reset from %s to %s", what, phase,
+                           from_update(reset_enter_edge, update_edge), from_update(reset_leave_edge, update_edge)));
+        check(reset_enter_edge == update_edge + 5 + offset && reset_leave_edge == reset_enter_edge + low_cycles,
+              $sformatf("%s: reset placed from %s to %s", what, from_update(reset_enter_edge, update_edge),
+                        from_update(reset_leave_edge, update_edge)));
+        expect_no_mbist_after_reset(trial % PLANES, short_config, what);
+        trial++;
+      end
+    end
+
+    // Update-DR while the domain is in reset, in a short and a long reset
+    for (int variant = 0; variant < 3; variant++) begin
+      real period = periods[variant % 2];
+      string length = "short";
+      string what;
+      longint update_edge;
+      realtime previous;
+      real phase;
+
+      if (variant == 2) length = "long";
+      what = $sformatf("TAP start in the clk reset, %s reset, tck %0.1f ns", length, period);
+
+      // Hold rst_n low for four cycles from half a tck before Update-DR, or from before the instruction until just after U
+      tap.half_period = period / 2.0;
+      if (variant == 2) begin
+        @(negedge clk);
+        rst_n = 0;
+      end
+      tap.instruction(IR_MBIST_START);
+      previous = tap.update_fall_time;
+      fork
+        tap.shift_dr(1, 64'h1, unused);
+        begin
+          wait (tap.update_fall_time != previous);
+          if (variant < 2) begin
+            rst_n = 0;
+            fork
+              begin
+                repeat (4) @(posedge clk);
+                @(negedge clk);
+                rst_n = 1;
+              end
+            join_none
+          end
+          @(negedge tck);
+          update_edge = cycle;
+          phase = clk_phase_ns();
+          if (variant == 2) begin
+            @(posedge clk);
+            @(negedge clk);
+            rst_n = 1;
+          end
+        end
+      join
+      while (domain_in_reset || rst_n !== 1'b1) @(posedge clk);
+      wait_cycles(1);
+      progress($sformatf("reset_clk: %s, Update-DR %0.2f ns after a clk edge, reset from %s to %s", what, phase,
+                         from_update(reset_enter_edge, update_edge), from_update(reset_leave_edge, update_edge)));
+      check(reset_enter_edge < update_edge && reset_leave_edge >= update_edge,
+            $sformatf("%s: Update-DR outside the reset from %s to %s", what, from_update(reset_enter_edge, update_edge),
+                      from_update(reset_leave_edge, update_edge)));
+      expect_no_mbist_after_reset(variant, short_config, what);
+    end
+
+    // Update-DR ten tck cycles after the domain left reset starts a run within four clk cycles
+    foreach (periods[period_index]) begin
+      string what = $sformatf("TAP start ten tck cycles after the clk reset, tck %0.1f ns", periods[period_index]);
+      realtime leave_time;
+      realtime update_time;
+      realtime previous;
+      longint update_edge;
+      longint sample_edge;
+      transfer_t items[$];
+
+      tap.half_period = periods[period_index] / 2.0;
+      tap.instruction(IR_MBIST_START);
+      pulse_rst_n(4 + 3 * period_index);
+      leave_time = $realtime - (cycle - reset_leave_edge) * period_ns;
+      repeat (6) @(posedge tck);
+
+      // Sample MBIST_STATUS at the first hclk edge from U+4 on
+      items = {};
+      items.push_back(make_transfer(0, REG_MBIST_STATUS));
+      previous = tap.update_fall_time;
+      fork
+        tap.shift_dr(1, 64'h1, unused);
+        begin
+          wait (tap.update_fall_time != previous);
+          @(negedge tck);
+          update_edge = cycle;
+          update_time = $realtime;
+          mbist_running = 1;
+          @(posedge hclk);
+          ahb.run(items, 1, 1);
+        end
+      join
+      check(update_time - leave_time >= 10.0 * periods[period_index], $sformatf("%s: Update-DR %0.1f ns after the reset", what,
+                                                                             update_time - leave_time));
+      sample_edge = items[0].end_edge - 2;
+      progress($sformatf("reset_clk: %s, MBIST_STATUS 0x%08h at %s", what, items[0].rdata, from_update(sample_edge, update_edge)));
+      check(sample_edge - update_edge <= 5, $sformatf("%s: MBIST_STATUS sampled at %s", what, from_update(sample_edge, update_edge)));
+      check_value(items[0].rdata, 32'h2_0000, $sformatf("%s: MBIST_STATUS at %s", what, from_update(sample_edge, update_edge)));
+      wait_mbist(4000, '0, what);
+      expect_irq_status(32'(1) << IRQ_MBIST_ENDED, {what, ": after the run"});
+      clear_irq('h3F);
+      check_mbist_over_tap(what);
+    end
+    tap.half_period = 25.0;
   endtask
 
   // hresetn alone mid-program
