@@ -81,10 +81,11 @@ release meets.
 The ``clk`` reset ends the TAP's MBIST start handshake. A TAP start whose
 Update-DR lies less than four ``clk`` cycles before the domain enters reset
 has either started MBIST, and the reset stops the run, or is dropped. A TAP
-start whose Update-DR comes while the domain is in reset, or less than three
-``tck`` cycles after it leaves reset, is dropped. A dropped start has no
-effect and sets no ``IRQ_STATUS`` bit, so no MBIST run follows a ``clk`` reset
-unless it is started after it.
+start whose Update-DR comes while the domain is in reset is dropped, and one
+less than three ``tck`` cycles after the domain leaves reset may be dropped,
+since the TAP may still see the acknowledge that the reset holds. A dropped
+start has no effect and sets no ``IRQ_STATUS`` bit, so no MBIST run follows a
+``clk`` reset unless it is started after it.
 
 Page-buffer ports
 -----------------
@@ -739,8 +740,8 @@ MBIST busy, done and fail flags, as one word: it toggles a request that
 snapshot of the whole word and an acknowledge, which the TAP samples through
 two flip-flops before it copies the snapshot. Captures read the last copy, so
 every captured value is the state that the ``clk`` domain had at one rising
-``clk`` edge, up to six ``tck`` cycles old, and both registers read the same
-copy. The handshake runs while the ``clk`` domain is in reset, so the
+``clk`` edge three to six ``tck`` cycles before the Capture-DR edge, and both
+registers read the same copy. The handshake runs while the ``clk`` domain is in reset, so the
 captures then show bit 10 at 1 with the cleared status. A copy is taken every
 three ``tck`` cycles while ``clk`` answers within one ``tck`` cycle, which
 holds with ``tck`` at 20 MHz. An MBIST start from the TAP reaches the ``clk``
