@@ -8,7 +8,9 @@ routed top (run T5) and changed the AHB-Lite read timing after RTL freeze. Its
 own review, worked like the rows above on the changed RTL, bench and sign-off
 timing (run record Review of row L1), found no fault in the read timing and
 found rows L2 and L3. Rows H1 to H4 were found by a review of release 1.0 as
-chip integration would take it. Every other fix is part of
+chip integration would take it. Rows C1 to C3 are faults of the RTL at the
+clock-domain boundaries, each found with legal input at the ports or at the
+TAP alone, after release 1.1's runs. Every other fix is part of
 the Stomp-ISPP specification and of the Interface specification. A cover
 marked open has not been run yet.
 
@@ -280,6 +282,46 @@ marked open has not been run yet.
        routes (third try: all pass, setup +0.290 ns, hold +0.057 ns); the
        whole run T20, whose clocks check passed (port skew 0.280 ns at
        slow).
+   * - C1
+     - medium
+     - ``BCM_INDEX`` selects plane 2, entry 5, and ``hresetn`` is low at five
+       ``hclk`` edges. A ``BCM_DATA`` read whose address phase is the first
+       ``hclk`` cycle after the release returns plane 0's entry 5 (0) instead
+       of the entry 0 that the cleared index selects: the bridge copied the
+       entry number to the planes only while the synchronized ``hresetn`` was
+       1, which it becomes on the second edge after the release.
+     - The bridge copies the entry number on every ``clk`` edge but the three
+       around the start of the ``hclk`` clear, whose asynchronous clear no
+       timing check covers.
+     - The bench run reset_hclk (transfers in the first ``hclk`` cycles after
+       the release), seen to fail on the old RTL; layout run T21.
+   * - C2
+     - high
+     - An MBIST start from the TAP is followed by an ``rst_n`` that enters the
+       ``clk`` domain five to thirteen cycles after Update-DR. The reset
+       cleared the start control's request synchronizer and acknowledge while
+       the TAP, in its own domain, still held the request, so the request was
+       taken again after the reset and a whole March C- run followed.
+     - The ``clk`` reset holds the synchronizer and the acknowledge at 1, so
+       a held request is acknowledged and dropped. The Interface
+       specification says which TAP starts a ``clk`` reset drops.
+     - The bench run reset_clk (18 reset placements at two ``tck`` periods,
+       starts during the reset and after it), seen to fail on the old RTL;
+       layout run T21.
+   * - C3
+     - medium
+     - A plane's busy and pass fall on one ``clk`` edge, arriving at the TAP
+       3 ns apart around a ``tck`` edge. The TAP synchronized each status bit
+       on its own, so a STATUS capture showed the plane idle and passed. MBIST
+       busy and done, and the reset's clear of done and the fail flags, mixed
+       the same way.
+     - The TAP requests the status and the fail flags as one ``clk`` snapshot
+       through a handshake that no reset touches, and copies it only after
+       the synchronized acknowledge; each capture is one ``clk`` state, three
+       to six ``tck`` cycles old.
+     - The unit bench ``tests/tap_status.sh`` (skew placed around ``tck``
+       edges), seen to fail on the old TAP; the top bench's tap run; the
+       crossing check of sign-off; layout run T21.
 
 The drawn partition outline gives about 46% utilization with the estimated
 cells. This is not a fault, because the outline is set to 52% from the first
