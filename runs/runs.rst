@@ -438,5 +438,19 @@ Outlines that the runs used, and that the top's integration takes:
      - 22.68
      - top floorplan
 
+A second change, in the top strip only (``ispp_reset_sync``,
+``ispp_clk_bridge``, ``ispp_start_ctrl``, ``ispp_tap`` and their instances in
+``stomp_ispp``; the partition's RTL is as frozen), mends three faults at the
+clock-domain boundaries, each shown by a test at the ports or at the TAP alone
+that failed on the RTL of commit 474819b (rows C1 to C3 of the review table):
+a ``BCM_DATA`` read in the first ``hclk`` cycle after ``hresetn`` read the
+entry number from before the reset (bench run reset_hclk), a TAP MBIST start
+was taken again after an ``rst_n`` that stopped its run (bench run
+reset_clk), and TAP captures could mix ``clk`` status bits from two edges
+(``tests/tap_status.sh``, records ``clock_boundary_bench.txt`` and
+``tap_status_unit.txt``). The RTL now stands at git tree
+``aed845e0aac9978abceb95f091eb1f57d056e7b2`` (commit a91cdff), from which
+runs P16 and T21 were built.
+
 A later RTL change needs a reason from a report, a review or a failing test,
 and the change is recorded here with that reason and the runs it moved.
