@@ -198,7 +198,9 @@ $(PLANE)/check.log: $(PLANE)/check.hash
 
 # Top level
 TOP_SDC := flow/stomp_ispp/func.sdc
-TOP_SDC_FILES := $(wildcard flow/stomp_ispp/*.sdc)
+# Exceptions that only sign-off's shift mode and the hand-off read are no input of any stage
+TOP_SHIFT_EXCEPTIONS := flow/stomp_ispp/shift_exceptions.sdc
+TOP_SDC_FILES := $(filter-out $(TOP_SHIFT_EXCEPTIONS),$(wildcard flow/stomp_ispp/*.sdc))
 TOP_SETUP := flow/stomp_ispp/setup.tcl flow/lib/common.tcl flow/lib/top_common.tcl
 
 # Partition views: the partition's own once written, until then an interim abstract from its placement.

@@ -286,6 +286,16 @@ The exceptions are these:
        or in a handshake word that is held until the synchronized strobe
        samples it, so the delay is bounded to one ``clk`` period and hold
        is not meaningful.
+   * - ``set_false_path -hold`` from ``tck`` to the D pin of the TAP status
+       request's first ``clk`` synchronizer stage
+       (``shift_exceptions.sdc``)
+     - ``shift`` (top)
+     - Shift times ``tck`` and ``clk`` together and holds ``scan_en`` at 1,
+       so that stage, a scan flop on a chain, takes its scan input and never
+       its D pin. Its D pin's hold check compares the TAP's ``tck`` tree
+       with the top's register tree, 5.5 ns later at slow. Setup at the
+       shift period stays timed. Sign-off's shift mode and the hand-off read
+       the file after ``shift.sdc``; no flow stage reads either.
 
 Clock-domain crossings
 ----------------------

@@ -111,7 +111,7 @@ $(HANDOFF_WORK)/stomp_ispp_spef.hash: FORCE
 	@$(STAMP) $@ $(TOP)/final.odb flow/lib/handoff_spef.tcl flow/lib/extract.tcl $(TOP_SETUP)
 
 $(HANDOFF_WORK)/stomp_ispp_sdc.hash: FORCE
-	@$(STAMP) $@ $(TOP)/final.odb flow/lib/handoff_sdc.tcl checks/sdc_readback.py $(TOP_SETUP) $(TOP_SDC_FILES)
+	@$(STAMP) $@ $(TOP)/final.odb flow/lib/handoff_sdc.tcl checks/sdc_readback.py $(TOP_SETUP) $(TOP_SDC_FILES) $(TOP_SHIFT_EXCEPTIONS)
 
 $(HANDOFF_WORK)/stomp_ispp_scan.hash: FORCE
 	@$(STAMP) $@ $(TOP)/final.odb $(TOP)/scan_chains.tsv flow/lib/handoff_scan.tcl $(TOP_SETUP)

@@ -38,7 +38,7 @@ sdc = ["flow/stomp_ispp/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/stomp_ispp/shift.sdc"]
+sdc = ["flow/stomp_ispp/shift.sdc", "flow/stomp_ispp/shift_exceptions.sdc"]
 
 [[mode]]
 name = "capture"

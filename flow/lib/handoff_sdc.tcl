@@ -16,11 +16,16 @@ foreach corner $timing_corners {
 }
 
 # Read the mode's constraints and stop on any warning, which would be lost in the written file
-set sdc flow/$design/$mode.sdc
-tee -variable sdc_log [list read_sdc $sdc]
-set warnings [regexp -all -line {^\[WARNING STA-[0-9]+\]} $sdc_log]
-if {$warnings > 0} {
-  error "handoff: $sdc gave $warnings warnings"
+# A mode's exceptions file, where there is one, is read after the mode's constraints, as sign-off reads it
+foreach sdc [list flow/$design/$mode.sdc flow/$design/${mode}_exceptions.sdc] {
+  if {![file exists $sdc] && [string match *_exceptions.sdc $sdc]} {
+    continue
+  }
+  tee -variable sdc_log [list read_sdc $sdc]
+  set warnings [regexp -all -line {^\[WARNING STA-[0-9]+\]} $sdc_log]
+  if {$warnings > 0} {
+    error "handoff: $sdc gave $warnings warnings"
+  }
 }
 
 # Write every constraint as resolved in this session

@@ -8,9 +8,6 @@ set eco_hold_buffer_percent 10
 set eco_port_buffer sg13g2_buf_4
 # The delay on each scan input, for the flat check's hold
 set hold_delay_cell sg13g2_dlygate4sd3_1
-# How long after its synchronizer's clock the TAP's status request arrives at both corners, in the
-# stage's extraction, for the hold check of scan shift (sign-off adds 0.05 ns of uncertainty)
-set status_request_hold_margin 0.2
 # Wire buffers along a route over a partition lie far from a free row
 set eco_placement_args {-max_displacement {500 700}}
 # The delay cell that sets the segment end latches' clock, the hclk root's own (whose delay is measured
@@ -92,61 +89,6 @@ proc eco_before_repair {} {
     incr delayed
   }
   puts "eco: $delayed scan inputs delayed by a $hold_delay_cell each"
-  delay_status_request
-}
-
-# How long after the clock of a synchronizer's first stage the TAP's status request reaches its D pin
-# at one corner, in ns: the launching flop's tck arrival and the path's delay from its clock pin, which
-# the crossing's maximum delay reports without clock latency, less the stage's clk arrival
-proc status_request_lag {stage corner} {
-  tee -quiet -variable text [list report_checks -to [get_pins $stage/D] -path_delay max -corner $corner -digits 4]
-  if {![regexp -line {^Startpoint: (\S+)} $text -> start] || ![regexp -line {^\s*([0-9.]+)\s+data arrival time} $text -> delay]} {
-    error "eco: no path into $stage/D reported at $corner"
-  }
-  set launch [mean_arrival tck [list $start/CLK] $corner]
-  set capture [mean_arrival clk [list $stage/CLK] $corner]
-  return [expr {$launch + $delay - $capture}]
-}
-
-# Delay the TAP's status request ahead of its clk synchronizer, for the hold check of scan shift
-# Shift times every clock at one 50 ns cycle, and it keeps the hold check at a scan flop's D pin, which
-# the scan enable then leaves unused. The synchronizer's first stage hangs on the top's register tree,
-# about 5.5 ns after the TAP's tck tree at slow, so the request, launched on a rising tck edge, reaches
-# its D pin that much before shift's hold check allows (T21 before this step: -4.85 ns at slow, -2.24 ns
-# at fast). Delay cells go ahead of that pin one at a time until the request arrives after the stage's
-# clock by the margin at both corners. The other modes bound the crossing by a maximum delay of one clk
-# period, which the cells leave met.
-proc delay_status_request {} {
-  global hold_delay_cell status_request_hold_margin
-  set block_db [ord::get_db_block]
-  set stage ""
-  foreach inst [$block_db getInsts] {
-    if {[string match {u_tap/u_status_request_sync/meta*} [$inst getName]]} {
-      lappend stage [$inst getName]
-    }
-  }
-  if {[llength $stage] != 1} {
-    error "eco: [llength $stage] first stages of the status request synchronizer found"
-  }
-  set stage [lindex $stage 0]
-  lassign [[$block_db findInst $stage] getLocation] x y
-  for {set added 0} {1} {incr added} {
-    set lags {}
-    foreach corner {slow fast} {
-      lappend lags [format "%s %.3f" $corner [status_request_lag $stage $corner]]
-    }
-    set least [tcl::mathfunc::min {*}[lmap lag $lags {lindex $lag 1}]]
-    if {$least >= $status_request_hold_margin} {
-      break
-    }
-    if {$added == 16} {
-      error "eco: the status request still arrives [join $lags {, }] ns after its stage's clock with 16 delay cells"
-    }
-    insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $stage/D] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name hold_status_request_$added -net_name hold_status_request_net_$added
-  }
-  puts "eco: status request delayed by $added $hold_delay_cell cells, arriving [join $lags {, }] ns after its synchronizer's clock"
 }
 
 
