@@ -67,10 +67,10 @@ the first ``hclk`` cycle after the release is accepted. While ``hresetn`` is
 low no transfer is accepted. From the first rising ``hclk`` edge that samples
 ``hresetn`` low, ``hreadyout`` is 1 and ``hresp`` is 0, so a data phase still
 under way ends on the next edge with OKAY, and the data of a read that ends so
-is undefined. A write whose data phase ends on that edge takes effect. A
-program operation that is running is not disturbed, because each plane copies
-its parameters and the top copies the plane's allowed-fail limits when the
-command is accepted.
+is undefined. A write whose data phase ends on the first edge that samples
+``hresetn`` low takes effect. A program operation that is running is not
+disturbed, because each plane copies its parameters and the top copies the
+plane's allowed-fail limits when the command is accepted.
 
 ``trst_n`` puts the TAP into Test-Logic-Reset with IDCODE as the instruction.
 An MBIST run that the TAP started goes on. ``trst_n`` clears the TAP's
