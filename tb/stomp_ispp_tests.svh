@@ -1268,6 +1268,78 @@
     check(covered == 4'hF, $sformatf("test_mode met the pulses of planes %b only", covered));
     program_planes(4'b0101, config_value, 60000, "reset_clk: after test_mode");
     test_tap_start_reset();
+    test_tap_status_age();
+  endtask
+
+  // TAP STATUS captures around the clk reset. A capture shows the state that the clk domain had at one rising clk edge
+  // three to six tck cycles before the Capture-DR edge (Interface specification, TAP). With P a rising tck edge and the
+  // capturing edge at P + 4 tck cycles, rst_n falls so that the domain enters reset on the first clk edge after P + 1
+  // tck cycle, less than three tck cycles before the capture, which must still show the domain out of reset. A second capture, more than
+  // six tck cycles after the domain entered reset and with rst_n still low, must show it in reset. Three trials at
+  // each tck period place P at different points of the TAP's own copying.
+  task automatic test_tap_status_age();
+    real periods[2] = '{50.0, 77.0};
+    logic [63:0] value;
+    logic [15:0] before_word;
+    realtime tck_edge;
+    realtime enter_time;
+    realtime entered_at;
+    realtime capture_time;
+    real tck_period;
+    string what;
+
+    progress("reset_clk: TAP STATUS captured less than three and more than six tck cycles after the clk reset");
+    foreach (periods[period_index]) begin
+      tck_period = periods[period_index];
+      tap.half_period = tck_period / 2.0;
+      tap.instruction(IR_STATUS);
+      for (int trial = 0; trial < 3; trial++) begin
+        what = $sformatf("TAP STATUS around the clk reset, tck %0.1f ns, trial %0d", tck_period, trial);
+        repeat (8 + trial) @(posedge tck);
+        before_word = tap_status_word(expected_status(), 0);
+        tck_edge = $realtime;
+
+        // The domain enters reset on the third rising clk edge that samples rst_n low: make it the first after P + T
+        enter_time = ($floor((tck_edge + tck_period) / period_ns) + 1.0) * period_ns;
+        entered_at = -1.0;
+        fork
+          begin
+            wait (domain_in_reset);
+            entered_at = $realtime;
+          end
+        join_none
+        #(enter_time - 2.5 * period_ns - $realtime);
+        rst_n = 0;
+
+        // Leave Run-Test/Idle on the falling tck edge at P + 1.5 T: Select-DR-Scan from P + 2 T and Capture-DR from
+        // P + 3 T, so that the rising edge that captures, the one that leaves Capture-DR, is at P + 4 T
+        #(tck_edge + tck_period - $realtime);
+        tap.shift_dr(16, '0, value);
+        capture_time = tap.update_fall_time - 17.5 * tck_period;
+        check(entered_at >= 0.0 && entered_at - enter_time < 0.01 && enter_time - entered_at < 0.01,
+              $sformatf("%s: domain entered reset at %0.3f ns, planned %0.3f ns", what, entered_at, enter_time));
+        check(capture_time - (tck_edge + 4.0 * tck_period) < 0.01 && tck_edge + 4.0 * tck_period - capture_time < 0.01,
+              $sformatf("%s: Capture-DR at %0.3f ns, planned %0.3f ns", what, capture_time, tck_edge + 4.0 * tck_period));
+        progress($sformatf("reset_clk: %s, domain in reset %0.2f tck cycles before Capture-DR, STATUS 0x%04h", what,
+                           (capture_time - entered_at) / tck_period, value[15:0]));
+        check_value(value[15:0], before_word, $sformatf("%s: STATUS captured %0.2f tck cycles after the domain entered reset",
+                                                         what, (capture_time - entered_at) / tck_period));
+
+        // The second capture is more than six tck cycles and a clk cycle after the domain entered reset
+        tap.shift_dr(16, '0, value);
+        capture_time = tap.update_fall_time - 17.5 * tck_period;
+        check(capture_time - entered_at > 6.0 * tck_period + period_ns,
+              $sformatf("%s: second Capture-DR only %0.3f ns after the domain entered reset", what, capture_time - entered_at));
+        check(rst_n === 1'b0 && domain_in_reset, $sformatf("%s: rst_n rose before the second capture", what));
+        check_value(value[15:0], tap_status_word(expected_status(), 1),
+                    $sformatf("%s: STATUS captured %0.2f tck cycles after the domain entered reset", what,
+                              (capture_time - entered_at) / tck_period));
+        @(negedge clk);
+        rst_n = 1;
+        while (domain_in_reset) @(posedge clk);
+      end
+    end
+    tap.half_period = 25.0;
   endtask
 
   // Check that no MBIST run follows a clk reset for longer than a whole run, while a program command on one plane is

@@ -6,6 +6,7 @@ module tap_status_tb;
   localparam longint CLK_FIRST_RISE = 3750;
   localparam longint SKEW_MAX       = 6000;
   localparam int     AGE_LIMIT      = 6;
+  localparam int     AGE_FLOOR      = 3;
   localparam int     STATE_BITS     = 27;
   localparam int     FAILURES_SHOWN = 30;
 
@@ -180,6 +181,7 @@ module tap_status_tb;
   int     failures_shown = 0;
   longint age_min = -1;
   longint age_max = -1;
+  longint newest = -1;
 
   function automatic string cycles(longint time_ps);
     return $sformatf("%0.2f", real'(time_ps) / real'(tck_period));
@@ -190,32 +192,45 @@ module tap_status_tb;
     return $sformatf("%05h", value);
   endfunction
 
-  // Match a capture with the latest clk state that gives it
+  // Match a capture with the latest clk state that gives it and that the clk domain had at a clk edge from six to
+  // three tck cycles before the capture. A state's first clk edge is the one that set it; its age is the time from
+  // its last clk edge before the capture to the capture.
   task automatic check_capture(longint capture_time, logic [3:0] instruction, logic [17:0] captured, string label, output bit passed);
     bit     found = 0;
+    bit     in_window = 0;
     longint last_edge;
     longint bound;
     longint age;
+    longint first_age;
+    longint latest_age;
+    longint latest_first_age;
     string  name;
     string  recent;
     int     shown;
 
     name = instruction == STATUS ? "STATUS" : "MBIST_RESULT";
-    for (int index = history_time.size() - 1; index >= 0 && !found; index--) begin
+    for (int index = history_time.size() - 1; index >= 0 && !in_window; index--) begin
       if (history_time[index] < capture_time && register_value(instruction, history_value[index]) === captured) begin
         bound = capture_time + 1;
         if (index + 1 < history_time.size() && history_time[index + 1] < bound) bound = history_time[index + 1];
         last_edge = CLK_FIRST_RISE + (bound - 1 - CLK_FIRST_RISE) / CLK_PERIOD * CLK_PERIOD;
         age = capture_time - last_edge;
+        first_age = capture_time - history_time[index];
+        if (!found) begin
+          latest_age = age;
+          latest_first_age = first_age;
+        end
         found = 1;
+        in_window = age <= AGE_LIMIT * tck_period && first_age >= AGE_FLOOR * tck_period;
       end
     end
     captures++;
 
     // Record the age or the failure
-    if (found && age <= AGE_LIMIT * tck_period) begin
+    if (in_window) begin
       if (age_min < 0 || age < age_min) age_min = age;
       if (age > age_max) age_max = age;
+      if (newest < 0 || first_age < newest) newest = first_age;
       passed = 1;
       return;
     end
@@ -231,9 +246,12 @@ module tap_status_tb;
         shown++;
       end
     end
-    if (found) begin
+    if (found && latest_first_age < AGE_FLOOR * tck_period) begin
+      $display("tap_status: FAIL %s capture at %0.3f ns (%s) read %s, a value first current %s tck cycles earlier; latest clk states:%s",
+               name, capture_time / 1000.0, label, hex(instruction, captured), cycles(latest_first_age), recent);
+    end else if (found) begin
       $display("tap_status: FAIL %s capture at %0.3f ns (%s) read %s, a value last current %s tck cycles earlier; latest clk states:%s",
-               name, capture_time / 1000.0, label, hex(instruction, captured), cycles(age), recent);
+               name, capture_time / 1000.0, label, hex(instruction, captured), cycles(latest_age), recent);
     end else begin
       $display("tap_status: FAIL %s capture at %0.3f ns (%s) read %s, which no clk state gives; latest clk states:%s",
                name, capture_time / 1000.0, label, hex(instruction, captured), recent);
@@ -587,9 +605,9 @@ module tap_status_tb;
       $display("tap_status: FAIL a planned change missed its clk edge");
     end
     failures += protocol_errors;
-    $display("tap_status: %s seed %0d, tck %0.3f ns, %0d captures, %0d failed, age %s to %s tck cycles (%0.3f to %0.3f ns), limit %0d",
+    $display("tap_status: %s seed %0d, tck %0.3f ns, %0d captures, %0d failed, age %s to %s tck cycles (%0.3f to %0.3f ns), limit %0d, newest state first current %s tck cycles before, floor %0d",
              failures == 0 ? "PASS" : "FAIL", run_seed, tck_period / 1000.0, captures, failures,
-             cycles(age_min), cycles(age_max), age_min / 1000.0, age_max / 1000.0, AGE_LIMIT);
+             cycles(age_min), cycles(age_max), age_min / 1000.0, age_max / 1000.0, AGE_LIMIT, cycles(newest), AGE_FLOOR);
     $finish;
   end
 

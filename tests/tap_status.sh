@@ -44,7 +44,9 @@ awk -v runs="$(echo $runs | wc -w)" -v seconds=$((SECONDS - started)) '
     if ($2 == "PASS") passed++
     for (field = 1; field <= NF; field++) {
       if ($field == "captures,") captures += $(field - 1)
-      if ($field == "limit") limit = $(field + 1)
+      if ($field == "limit") limit = $(field + 1); sub(/,$/, "", limit)
+      if ($field == "floor") floor = $(field + 1)
+      if ($field == "first" && $(field + 1) == "current" && (newest == "" || $(field + 2) + 0 < newest + 0)) newest = $(field + 2)
       if ($field == "age") {
         if (low == "" || $(field + 1) + 0 < low + 0) low = $(field + 1)
         if (high == "" || $(field + 3) + 0 > high + 0) high = $(field + 3)
@@ -53,8 +55,8 @@ awk -v runs="$(echo $runs | wc -w)" -v seconds=$((SECONDS - started)) '
   }
   END {
     verdict = (judged == runs && passed == runs) ? "PASS" : "FAIL"
-    printf "tap_status: %s, %d of %d runs passed, %d captures, age %s to %s tck cycles (limit %s), %d s\n",
-           verdict, passed, runs, captures, low, high, limit, seconds
+    printf "tap_status: %s, %d of %d runs passed, %d captures, age %s to %s tck cycles (limit %s), newest state first current %s tck cycles before (floor %s), %d s\n",
+           verdict, passed, runs, captures, low, high, limit, newest, floor, seconds
     exit verdict != "PASS"
   }
 ' $logs
