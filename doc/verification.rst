@@ -28,8 +28,10 @@ Runs
      - ``rst_n`` alone in a pulse, a mask-out and a verify pass, accesses
        during the reset and in the first cycle after it, the reset swept
        across reads, ``test_mode`` raised during a program and during
-       pulses, and MBIST starts from the TAP around the reset (see TAP start
-       and the clk reset).
+       pulses, MBIST starts from the TAP around the reset (see TAP start
+       and the clk reset), and TAP STATUS captures less than three and more
+       than six ``tck`` cycles after the domain enters reset (see TAP status
+       crossing).
    * - reset_hclk
      - ``hresetn`` alone during a program and in the wait state of a read,
        ``BCM_DATA`` reads met by ``hresetn``, transfers in the first cycles
@@ -418,7 +420,10 @@ edge, MBIST busy and done at the start and at the end of a run, and a ``clk``
 reset that raises ``clk_in_reset`` and clears done and the flags on one edge.
 Random states with random skews and visits to Test-Logic-Reset follow. Every
 STATUS and MBIST_RESULT capture must equal one state that the ``clk`` domain
-had, at most six ``tck`` cycles old. ``tests/tap_status.sh`` runs four seeds,
+had at a ``clk`` edge from six to three ``tck`` cycles before the capturing
+edge: a state that some earlier state gives the same value may stand, the
+latest such state must have been current at most six ``tck`` cycles before
+and must have begun at least three before. ``tests/tap_status.sh`` runs four seeds,
 at a ``tck`` period of 50 ns twice and at two random periods from 50 to 80
 ns, and is the CI check ``tap-status``.
 
@@ -426,8 +431,25 @@ On the TAP with a two-flip-flop synchronizer for each status bit (commit
 474819b) it failed 343 of 2,384 captures, among them every directed case with
 the skew on the ``tck`` edge two before Capture-DR, and MBIST_RESULT read done
 with the fail flags already cleared. On the TAP with the status handshake all
-2,384 passed, with ages up to 5.90 ``tck`` cycles (record
-``runs/tap_status_unit.txt``).
+2,384 passed, with ages up to 5.90 ``tck`` cycles and no matched state that
+began less than 3.00 ``tck`` cycles before its capture. On a copy of that TAP
+that copies the snapshot on every ``tck`` edge but the answered one, the
+control mutant at ``rtl/ispp_tap.sv`` line 147, 427 of the 2,384 captures
+failed, all on the floor: in each of the 162 failures that the bench printed,
+the latest state that gives the captured value began 0.08 to 2.96 ``tck``
+cycles before the capture, and no earlier state giving it was current in the
+window (record ``runs/tap_status_unit.txt``).
+
+The top bench checks both bounds at the ports, in the reset_clk run. With P a
+rising ``tck`` edge and the capturing edge at P plus four ``tck`` cycles,
+``rst_n`` falls so that the domain enters reset on the first ``clk`` edge
+after P plus one cycle, less than three ``tck`` cycles before the capture,
+which must read ``STATUS`` as it was before the reset. A second capture,
+more than six ``tck`` cycles and one ``clk`` cycle after the domain entered
+reset, with ``rst_n`` still low, must read bit 10 at 1 and the cleared status.
+Three trials at 50 ns and three at 77 ns place P at different points of the
+TAP's own copying. On the mutant above, the first capture read bit 10 at 1 in
+three of the six trials (record ``runs/clock_boundary_bench.txt``).
 
 Mutants
 -------
