@@ -8,6 +8,7 @@ import re
 import subprocess
 import sys
 import time
+import tomllib
 from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -34,9 +35,24 @@ def level_inputs(level, source):
     return netlist, spefs
 
 
+def mode_sdc_files(mode):
+    """The top's SDC files of one mode, in the order that its sign-off configuration reads them."""
+    with open("signoff/stomp_ispp.toml", "rb") as handle:
+        configuration = tomllib.load(handle)
+    found = [entry.get("sdc") for entry in configuration.get("mode", []) if entry.get("name") == mode]
+    if len(found) != 1 or not found[0]:
+        raise ValueError(f"signoff/stomp_ispp.toml gives mode {mode} {len(found)} entries with SDC files")
+    files = [found[0]] if isinstance(found[0], str) else list(found[0])
+    for path in files:
+        if not os.path.isfile(path) or " " in path:
+            raise ValueError(f"mode {mode}: SDC file '{path}' is missing or has a space in its name")
+    return files
+
+
 def run_session(mode, corner, inputs, reports, threads, library):
     log_path = os.path.join(reports, f"{mode}_{corner}.log")
     environment = dict(os.environ, MODE=mode, CORNER=corner, THREADS=str(threads), REPORTS=reports, LIBRARY=library,
+                       TOP_SDC_FILES=" ".join(mode_sdc_files(mode)),
                        PLANE_NETLIST=inputs["plane_netlist"], TOP_NETLIST=inputs["top_netlist"],
                        PLANE_SPEF=inputs["plane_spef"][corner], TOP_SPEF=inputs["top_spef"][corner])
     started = time.time()
@@ -94,6 +110,13 @@ def main():
 
     # Time every mode at both corners, one session each
     modes = args.modes.split(",")
+    try:
+        for mode in modes:
+            say(f"{mode}: top constraints {', '.join(mode_sdc_files(mode))}")
+    except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+        say(str(error))
+        print("flat_timing: FAIL")
+        return 1
     sessions = [(mode, corner) for mode in modes for corner in CORNERS]
     threads = max(1, 4 // args.jobs)
     say(f"{len(sessions)} sessions, {args.jobs} at a time with {threads} threads each, {args.library} Liberty")

@@ -82,9 +82,12 @@ foreach line [split $annotation "\n"] {
 }
 puts "flat_timing: unannotated $loaded partial $partial of $unannotated"
 
-# Read the top's constraints for the mode with the built tree
+# Read the top's constraints for the mode with the built tree, the files that its sign-off reads, in order
 set ::clock_tree_built 1
-read_sdc flow/stomp_ispp/$mode.sdc
+foreach sdc_file $::env(TOP_SDC_FILES) {
+  read_sdc $sdc_file
+  puts "flat_timing: read $sdc_file"
+}
 set_propagated_clock [all_clocks]
 
 # Apply the partition's own case analysis of this mode inside every copy
