@@ -294,7 +294,7 @@ marked open has not been run yet.
        around the start of the ``hclk`` clear, whose asynchronous clear no
        timing check covers.
      - The bench run reset_hclk (transfers in the first ``hclk`` cycles after
-       the release), seen to fail on the old RTL; layout run T21.
+       the release), seen to fail on the old RTL; layout run T22.
    * - C2
      - high
      - An MBIST start from the TAP is followed by an ``rst_n`` that enters the
@@ -307,7 +307,7 @@ marked open has not been run yet.
        specification says which TAP starts a ``clk`` reset drops.
      - The bench run reset_clk (18 reset placements at two ``tck`` periods,
        starts during the reset and after it), seen to fail on the old RTL;
-       layout run T21.
+       layout run T22.
    * - C3
      - medium
      - A plane's busy and pass fall on one ``clk`` edge, arriving at the TAP
@@ -320,8 +320,11 @@ marked open has not been run yet.
        the synchronized acknowledge; each capture is one ``clk`` state, three
        to six ``tck`` cycles old.
      - The unit bench ``tests/tap_status.sh`` (skew placed around ``tck``
-       edges), seen to fail on the old TAP; the top bench's tap run; the
-       crossing check of sign-off; layout run T21.
+       edges, each capture's state three to six ``tck`` cycles old), seen to
+       fail on the old TAP; the top bench's tap run, and its reset_clk run's
+       STATUS captures less than three and more than six ``tck`` cycles
+       after the ``clk`` reset; the crossing check of sign-off; layout run
+       T22.
 
 The drawn partition outline gives about 46% utilization with the estimated
 cells. This is not a fault, because the outline is set to 52% from the first

@@ -166,6 +166,26 @@ Plane partition (``ispp_plane``)
      - 0 (KLayout deck passed)
      - every recorded figure equal to P13's in ``signoff.csv``
      - ``top_back_end.rst``
+   * - P16, the RTL of a91cdff (top strip changed), empty build folder
+     - 8becf68 (flow code equal to a91cdff's), 8 threads
+     - GDS and views, whole sign-off run (``SIGNOFF PASS``, 30 passed); databases lost with the machine
+     - +0.138 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (KLayout deck passed)
+     - every recorded figure equal to P15's
+     - ``top_back_end.rst``
+   * - P17, ``make signoff`` (with T22), the partition built from an empty build folder at 402606f
+     - built at 402606f, signed off at 9aef59f, 8 threads
+     - GDS and views, whole sign-off run (``SIGNOFF PASS``, 29 passed), 2,340 s
+     - +0.138 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (KLayout deck passed)
+     - every recorded figure equal to P15's in ``signoff.csv``; built in 28.8 minutes
+     - ``top_back_end.rst``, ``make_signoff_9aef59f.txt``
 
 Top level (``stomp_ispp``)
 --------------------------
@@ -450,7 +470,7 @@ reset_clk), and TAP captures could mix ``clk`` status bits from two edges
 (``tests/tap_status.sh``, records ``clock_boundary_bench.txt`` and
 ``tap_status_unit.txt``). The RTL now stands at git tree
 ``aed845e0aac9978abceb95f091eb1f57d056e7b2`` (commit a91cdff), from which
-runs P16 and T21 were built.
+runs P16, T21, P17 and T22 were built.
 
 A later RTL change needs a reason from a report, a review or a failing test,
 and the change is recorded here with that reason and the runs it moved.
