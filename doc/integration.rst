@@ -275,9 +275,9 @@ extraction of the layout without fill, so extract the filled layout again and
 recheck timing at both corners. The margins are small. Run T10 (release
 1.0) gave top setup +0.120 ns at slow and hold +0.121 ns at fast, and the
 flat check on the netlists of P13 and T10 gave setup +0.101 ns and hold
-+0.073 ns. Run T20 (release 1.1's layout) gave top setup +0.290 ns and hold
-+0.057 ns, and flat setup +0.271 ns and hold +0.057 ns (+0.081 ns and
-+0.020 ns with the kit's ``libs.ref`` Liberty).
++0.073 ns. Run T22 (the current layout, not yet released) gave top setup
++0.255 ns and hold +0.124 ns, and flat setup +0.236 ns and hold +0.073 ns
+(+0.018 ns and +0.049 ns with the kit's ``libs.ref`` Liberty).
 
 Test
 ----
@@ -380,14 +380,16 @@ platform's copy of the kit's standard-cell Liberty (revision 0.1.3). With
 the kit's own ``libs.ref`` Liberty (revision 0.1.4, wider pin capacitance
 ranges), the arbiter's path from ``u_plane0/pump_request`` to
 ``u_pump_arbiter/pump_dac[8]`` misses setup at slow by 0.072 ns at the top
-and 0.117 ns flat: time the die with the first, or leave that margin.
+and 0.117 ns flat: time the die with the first, or leave that margin. In T22 the same arbiter path keeps +0.018 ns flat with the kit's Liberty.
 
-Note that release 1.0's layout has the earlier supply taps (section Supply).
-Release 1.1's layout, with the new taps, the pump arbiter midway along the
-strip and the clock balanced in the ECO stage (run T20, commit db6784b),
-passed both levels' whole sign-off runs and every project check, but has
-not yet been judged under the release bars; use its hand-off views only
-once that run has passed. The README lists each open item with its figure
+Note that release 1.0's layout has the earlier supply taps (section Supply)
+and the three clock-boundary faults of review rows C1 to C3. Release 1.1's
+layout (run T20, commit db6784b) was never released and has the same three
+faults. The current layout, runs P17 and T22 (built at commit 402606f), has
+the new taps, the pump arbiter midway along the strip, the clock balanced in
+the ECO stage and the fixed RTL, and passed both levels' whole sign-off runs
+and every project check, but has not yet been judged under the release
+bars; use its hand-off views only once that run has passed. The README lists each open item with its figure
 (section Closed and open), and its table of targets and results gives the
 measured figures that this document leaves out, among them the scan chain
 lengths, the MBIST cycle count, the IR drop of each level and the worst

@@ -403,6 +403,46 @@ Top level (``stomp_ispp``)
      - 0 (KLayout deck passed)
      - hold buffers 7.51%, IR 0.548% (top), 243,244 um2 of top cells
      - ``top_back_end.rst``, ``make_signoff_db6784b.txt``, ``signoff_stomp_ispp_t20.txt``
+   * - T21, the RTL of a91cdff on P16, empty build folder
+     - 8becf68 (flow code equal to a91cdff's), 8 threads
+     - GDS; sign-off without DRC: every check passed but ``slack``, hold -4.85 (slow), -3.14 (typical), -2.24 (fast) in shift on ``u_tap/status_request`` into ``u_status_request_sync`` stage 1
+     - --
+     - --
+     - -2.24 (sign-off, shift, fast)
+     - --
+     - --
+     - built in 62 minutes
+     - ``top_back_end.rst``
+   * - T21 ECO with delay cells on the status request
+     - adac581 (ECO and final stages on T21's routes), 8 threads
+     - GDS; sign-off's slack check
+     - --
+     - --
+     - -0.033 (sign-off, shift, fast); lag +0.976 / +0.272 in the flow's extraction
+     - --
+     - --
+     - 9 delay cells
+     - ``top_back_end.rst``, ``flow/retired/status_request_delay.patch``
+   * - T21 ECO with the shift hold exception
+     - 402606f (ECO and final stages on T21's routes), 8 threads
+     - GDS; sign-off's parasitics, slack, clocks, electrical, sdc, exceptions and constrained checks passed; whole ``make signoff`` not completed (machine replaced)
+     - +0.255 (sign-off)
+     - 0
+     - +0.124 (sign-off, fast)
+     - --
+     - --
+     - ``clk`` port skew 0.301 at slow
+     - ``top_back_end.rst``
+   * - T22, ``make signoff`` (with P17), the top built from an empty build folder at 402606f
+     - built at 402606f, signed off at 9aef59f, flat check of daab764, 8 threads
+     - GDS, whole sign-off runs of both levels (``SIGNOFF PASS``, 29 and 30 passed); 10 of 12 steps passed, the flat steps failed on the shift exception that they did not read and passed after daab764
+     - +0.255 (sign-off, ``u_plane3`` into ``pump_dac[9]``); flat +0.236 (platform Liberty), +0.018 (kit)
+     - 0
+     - +0.124 (sign-off, fast); flat +0.073 (platform), +0.049 (kit)
+     - 0
+     - 0 (KLayout deck passed)
+     - hold buffers 7.72%, IR 0.564% (top), 241,556 um2 of top cells; built in 40.8 minutes
+     - ``top_back_end.rst``, ``make_signoff_9aef59f.txt``, ``signoff_stomp_ispp_t22.txt``
 
 RTL freeze
 ----------

@@ -21,16 +21,16 @@ stomp_ispp,bench_mbist_cycles,2582
 stomp_ispp,bench_peak_end_ns,19518.8
 stomp_ispp,bench_peak_start_ns,13856.2
 stomp_ispp,bench_verify_cycles,265
-stomp_ispp,cell_area_um2,243244
+stomp_ispp,cell_area_um2,249449
 stomp_ispp,core_area_um2,6.03679e+06
 stomp_ispp,die_area_um2,6.09142e+06
-stomp_ispp,excepted_endpoints,4076
-stomp_ispp,exceptions,18
-stomp_ispp,hold_slack_ns,0.057121
+stomp_ispp,excepted_endpoints,4121
+stomp_ispp,exceptions,19
+stomp_ispp,hold_slack_ns,0.124151
 stomp_ispp,max_delays_ns,7.5
 stomp_ispp,period_ns,7.5
-stomp_ispp,power_mw,206.452
-stomp_ispp,setup_slack_ns,0.29034
-stomp_ispp,synth_cells,3922
-stomp_ispp,timed_endpoints,21110
-stomp_ispp,wire_length_um,1.88645e+06
+stomp_ispp,power_mw,206.821
+stomp_ispp,setup_slack_ns,0.255369
+stomp_ispp,synth_cells,4136
+stomp_ispp,timed_endpoints,21525
+stomp_ispp,wire_length_um,1.90859e+06
