@@ -177,7 +177,7 @@ Plane partition (``ispp_plane``)
      - every recorded figure equal to P15's
      - ``top_back_end.rst``
    * - P17, ``make signoff`` (with T22), the partition built from an empty build folder at 402606f
-     - built at 402606f, signed off at 9aef59f, 8 threads
+     - built at 402606f, signed off at 9aef59f and again at bc753d6, 8 threads
      - GDS and views, whole sign-off run (``SIGNOFF PASS``, 29 passed), 2,340 s
      - +0.138 (sign-off)
      - 0
@@ -185,7 +185,7 @@ Plane partition (``ispp_plane``)
      - 0
      - 0 (KLayout deck passed)
      - every recorded figure equal to P15's in ``signoff.csv``; built in 28.8 minutes
-     - ``top_back_end.rst``, ``make_signoff_9aef59f.txt``
+     - ``top_back_end.rst``, ``make_signoff_9aef59f.txt``, ``make_signoff_bc753d6.txt``
 
 Top level (``stomp_ispp``)
 --------------------------
@@ -434,7 +434,7 @@ Top level (``stomp_ispp``)
      - ``clk`` port skew 0.301 at slow
      - ``top_back_end.rst``
    * - T22, ``make signoff`` (with P17), the top built from an empty build folder at 402606f
-     - built at 402606f, signed off at 9aef59f, flat check of daab764, 8 threads
+     - built at 402606f, signed off at 9aef59f (flat check rerun at daab764) and at bc753d6 (all 12 steps passed, 6,564 s), 8 threads
      - GDS, whole sign-off runs of both levels (``SIGNOFF PASS``, 29 and 30 passed); 10 of 12 steps passed, the flat steps failed on the shift exception that they did not read and passed after daab764
      - +0.255 (sign-off, ``u_plane3`` into ``pump_dac[9]``); flat +0.236 (platform Liberty), +0.018 (kit)
      - 0
@@ -442,7 +442,7 @@ Top level (``stomp_ispp``)
      - 0
      - 0 (KLayout deck passed)
      - hold buffers 7.72%, IR 0.564% (top), 241,556 um2 of top cells; built in 40.8 minutes
-     - ``top_back_end.rst``, ``make_signoff_9aef59f.txt``, ``signoff_stomp_ispp_t22.txt``
+     - ``top_back_end.rst``, ``make_signoff_9aef59f.txt``, ``make_signoff_bc753d6.txt``, ``signoff_stomp_ispp_t22.txt``
 
 RTL freeze
 ----------

@@ -13,172 +13,201 @@ register file, the MBIST sequencer (March C- on all 16 macros) and an IEEE
 
 ![Routed top level: four partitions along the south edge, the top strip above](runs/stomp_ispp_final.png)
 
-**Status: release 1.0, at commit 6f2a857, on the layouts of runs P13 and T10
-built at commit cd511e1.** Both levels end `SIGNOFF PASS` under the signoff
-command's release bars: `SIGNOFF PASS ispp_plane: 30 passed`
-([excerpt](runs/signoff_ispp_plane_release.txt)) and `SIGNOFF PASS
-stomp_ispp: 31 passed` ([excerpt](runs/signoff_stomp_ispp_release.txt)), with
-`signoff/pending` empty, and the project's scan shift, four-state, flat
-timing and targets checks pass (`make signoff RELEASE=1`, 6,838 s,
-[record](runs/release.rst)).
+**Status: the layouts of runs P17 and T22 are signed off; no release holds
+them yet.** Both were built from an empty build folder at commit 402606f
+(RTL of commit a91cdff). `make signoff` at commit bc753d6, which reused every
+stage by its content stamps, passed all 12 of its steps (6,564 s,
+[console](runs/make_signoff_bc753d6.txt)): `SIGNOFF PASS ispp_plane: 29
+passed` and `SIGNOFF PASS stomp_ispp: 30 passed`, both flat timing steps,
+scan shift, four-state, supply taps, targets and the hand-off views, and it
+wrote `runs/signoff.csv` with the same figures as the first `make signoff`,
+at commit 9aef59f ([console](runs/make_signoff_9aef59f.txt), top sign-off
+[excerpt](runs/signoff_stomp_ispp_t22.txt)). That first run failed its two
+flat steps only, because the flat check did not read the shift mode's
+exception file that sign-off reads; commit daab764 makes it read the files
+that the sign-off configuration lists. The table of targets gives the
+figures of P17 and T22 (commit bc753d6; the same at 9aef59f).
 
-The layouts were built by one `make signoff` in a fresh clone with an empty
-build folder at `THREADS=8` (commit cd511e1, 10,702 s), whose two whole
-sign-off runs passed and wrote `runs/signoff.csv`. The release run then
-rebuilt nothing. Release 1.0's figures are in its [record](runs/release.rst).
+Release 1.0, at commit 6f2a857 on the layouts of runs P13 and T10, is the
+released layout: both levels passed the signoff command's release bars
+(`make signoff RELEASE=1`, [record](runs/release.rst)). Release 1.1 (run
+T20, commit db6784b) passed its recorded sign-off runs but was never run
+under the release bars, and its RTL has the three clock-boundary faults of
+review rows C1 to C3, so neither release 1.1 nor release 1.0 has the fixes
+below. `make signoff RELEASE=1` has not been run on P17 and T22.
 
-**Release 1.1: built and signed off in its recorded runs; the release run
-is still to come.** One `make signoff` of commit db6784b (run T20) passed all
-12 of its steps: `SIGNOFF PASS ispp_plane: 29 passed` (P15) and `SIGNOFF
-PASS stomp_ispp: 30 passed` ([excerpt](runs/signoff_stomp_ispp_t20.txt)),
-both flat checks, scan shift, four-state, supply taps and targets, and it
-wrote `runs/signoff.csv` again. T20 ran in a fresh clone whose build folder
-was a copy of T19's, so the stages whose inputs' content had not changed
-(the partition, and the top up to its route) were reused by their content
-stamps and the top's ECO, final and every check ran anew. T19 was the
-clean-checkout `make signoff` of commit 2123c37 with an empty build folder:
-it passed 11 of 12 steps and failed the top's sign-off `clocks` check alone
-([excerpt](runs/signoff_stomp_ispp_t19.txt)), which commit db6784b fixes in
-the top's ECO stage ([record](runs/top_back_end.rst)). `make signoff
-RELEASE=1` on T20's databases has not been run yet; until it passes,
-release 1.0 (above) is the released layout. The table of targets gives
-T20's figures (commit db6784b).
+Changes since release 1.1, all in the top strip (the partition's RTL is as in
+release 1.0, and P17's recorded figures equal P13's):
 
-Release 1.1 changes, against 1.0: taps of both rails that reach the north
-edge on TopMetal2 and an abstract that leaves them open, the pump arbiter
-midway along the strip with repeaters on the long strip nets, a clock
-balanced on the extracted routes in the top's ECO stage (with a clock buffer
-among the scan segment end latches and new clock leaves for late port
-registers), a timing summary that equals sign-off, and bench runs with
-another slave stretching transfers and `hresetn` cutting `BCM_DATA` reads.
+- A `BCM_DATA` read in the first `hclk` cycle after `hresetn` returns the
+  entry that the cleared `BCM_INDEX` selects (row C1).
+- An MBIST start from the TAP that a `clk` reset stops is not taken again
+  after the reset (row C2).
+- The TAP passes the `clk` status and the MBIST flags as one word through a
+  request and acknowledge handshake, so a STATUS or MBIST_RESULT capture is
+  one `clk` state, three to six `tck` cycles old (row C3).
+- In scan shift, a hold false path from `tck` to the D pin of that
+  handshake's first `clk` stage, which takes its scan input throughout
+  shift (`flow/stomp_ispp/shift_exceptions.sdc`, constraints document,
+  Exceptions). The delay cells first tried there are kept, outside the build
+  and CI, as `flow/retired/status_request_delay.patch`; they run at commit
+  adac581 ([record](runs/top_back_end.rst)).
+- Bench cases for each fault, each seen to fail on the old RTL, and the
+  TAP status unit bench `tests/tap_status.sh`, a CI check
+  ([records](runs/clock_boundary_bench.txt), [unit](runs/tap_status_unit.txt)).
 
 ## Targets and results
 
 | Target (the specification's) | Result | Run |
 | --- | --- | --- |
-| `clk` 7.5 ns setup at slow, 1.08 V, 125 C, 5% OCV, 0.22 ns uncertainty | partition +0.138 ns, top +0.290 ns (sign-off, every mode), flat +0.271 ns (sign-off's Liberty) and +0.081 ns (the kit's `libs.ref` Liberty) | P15, T20, `checks/flat_timing.py` |
-| Hold at fast (and slow), 50 ps uncertainty | partition +0.073 ns, top +0.057 ns, flat +0.057 ns (sign-off's Liberty) and +0.020 ns (kit) | P15, T20, `checks/flat_timing.py` |
-| Five modes timed at every corner (func, shift, capture, mbist, tap; slow, typical and fast) | every mode passes at both levels and flat, including the 40% `scan_out` budget ([summary](runs/timing_summary.rst)) | P15, T20 |
-| Port budgets (3.4/3.0 ns page buffer, 4.1 ns pumps, 7.5 ns AHB-Lite, 20 ns TAP, 40% scan) | written with `at_mean_arrival`; sdc check passes at both levels; registers on port paths within 0.28 ns of the mean clock arrival (sign-off's clocks check) | P15, T20 |
-| Four partitions in a row on the south edge, top strip above, channels at most 40 um | 30.24 um channels, die 7,226.40 x 842.94 um (the frozen outline) | T20, `checks/targets.py` |
-| Partitions start at 52% utilization | 51.8% at the floorplan (1,759.2 x 661.5 um core), 59.5% routed | P15 |
-| Partition signals Metal1 to Metal5, grid TopMetal1; top up to TopMetal1, TopMetal2 power only | routing check passes at both levels | P15, T20 |
-| Static IR drop within 2% at 1.25 x peak load (1.6% at peak; 0.6% partition, 1.0% top), peak = all four planes verifying with write-back | measured over the workload's window in which all four planes verify (13,856 to 19,519 ns): partition 0.503% at 48.0 mW, top 0.548% at 206.5 mW with the four partitions, its sources at the twelve north-edge taps; sum 1.051% against 1.6% | P15, T20, `checks/targets.py` |
-| DRC and LVS | both pass at both levels (the KLayout deck with its extra rules; density not checked) | P15, T20 |
-| Eight placement-ordered chains per level, within 2% | partition 277 to 278 flops (0.36% apart), top segments 123 to 124 (0.81%), whole chains through the four planes 1,231 to 1,236 flops | `checks/targets.py` |
-| Lockup latches at segment ends and domain changes | 8 in each partition, 34 in the top; each top chain ends on a rising-edge retiming flop and a port buffer | P15, T20 |
-| Scan shift through every chain on the final netlists | passes at both levels (partition 277 to 278 cycles, top 1,232 to 1,237), `pump_req`, pulse and sense request held at 0 | `checks/scan_shift.py` |
+| `clk` 7.5 ns setup at slow, 1.08 V, 125 C, 5% OCV, 0.22 ns uncertainty | partition +0.138 ns, top +0.255 ns (sign-off, every mode; `u_plane3` `pump_request` into `pump_dac[9]`), flat +0.236 ns (sign-off's Liberty) and +0.018 ns (the kit's `libs.ref` Liberty) | P17, T22 (bc753d6), `checks/flat_timing.py` |
+| Hold at fast (and slow), 50 ps uncertainty | partition +0.073 ns, top +0.124 ns, flat +0.073 ns (sign-off's Liberty) and +0.049 ns (kit) | P17, T22 (bc753d6), `checks/flat_timing.py` |
+| Five modes timed at every corner (func, shift, capture, mbist, tap; slow, typical and fast) | every mode passes at both levels and flat, including the 40% `scan_out` budget; shift with its hold exception on the TAP status request ([summary](runs/timing_summary.rst)) | P17, T22 |
+| Port budgets (3.4/3.0 ns page buffer, 4.1 ns pumps, 7.5 ns AHB-Lite, 20 ns TAP, 40% scan) | written with `at_mean_arrival`; sdc check passes at both levels; registers on port paths within 0.301 ns of the mean clock arrival (`clk` at slow, sign-off's clocks check) | P17, T22 |
+| Four partitions in a row on the south edge, top strip above, channels at most 40 um | 30.24 um channels, die 7,226.40 x 842.94 um (the frozen outline) | T22, `checks/targets.py` |
+| Partitions start at 52% utilization | 51.8% at the floorplan (1,759.2 x 661.5 um core), 59.5% routed | P17 |
+| Partition signals Metal1 to Metal5, grid TopMetal1; top up to TopMetal1, TopMetal2 power only | routing check passes at both levels | P17, T22 |
+| Static IR drop within 2% at 1.25 x peak load (1.6% at peak; 0.6% partition, 1.0% top), peak = all four planes verifying with write-back | measured over the workload's window in which all four planes verify (13,856 to 19,519 ns): partition 0.503% at 48.0 mW, top 0.564% (`VDD`; `VSS` 0.403%) at 206.8 mW with the four partitions, its sources at the twelve north-edge taps; sum 1.067% against 1.6% | P17, T22, `checks/targets.py` |
+| DRC and LVS | both pass at both levels (the KLayout deck, 862 rules at the top; density not checked) | P17, T22 |
+| Eight placement-ordered chains per level, within 2% | partition 277 to 278 flops (0.36% apart), top segments 128 to 129 (0.78%), whole chains through the four planes 1,236 to 1,241 flops | T22, `checks/targets.py` |
+| Lockup latches at segment ends and domain changes | 8 `sg13g2_dllrq_1` in each partition and 32 in the top (counted in the final netlists); each top chain ends on a rising-edge retiming flop and a port buffer | P17, T22 |
+| Scan shift through every chain on the final netlists | passes at both levels (partition 277 to 278 cycles, top 1,237 to 1,242), `pump_req`, pulse and sense request held at 0 | `checks/scan_shift.py` |
 | No control output unknown after reset (four-state) | passes | `checks/four_state.sh` |
-| MBIST March C- under 3,000 cycles, results over TAP and AHB-Lite, on the final netlist | 2,582 cycles; gate-level runs pass on both levels' final netlists | bench, gatesim |
-| Hold buffers under 10% of cell area | partition 5.94%, top 7.51% (T20) | `checks/targets.py` |
+| MBIST March C- under 3,000 cycles, results over TAP and AHB-Lite, on the final netlist | 2,582 cycles; gate-level runs pass on both levels' final netlists (20 of 20 at the top) | bench, gatesim |
+| Hold buffers under 10% of cell area | partition 5.94%, top 7.72% | P17, T22, `checks/targets.py` |
 | Verify pass within the 2 us window (266 cycles) | 265 (upper bound measured at the ports) | bench workload |
 | Sense word 255 to the next pump request at most 8 cycles | 7 | bench workload |
-| Size | partition 17,851 placed instances (12,093 logic cells) with `BAD_COLUMNS` = 36, top logic 3,759 cells and 9,209 placed instances; 80,613 placed instances in all (four partitions and the top) against the first estimate of 69,000; the specification's sizes are now the measured ones (T20's top has 243,244 um2 of cells against T10's 169,547, with the repeaters on the strip's long nets) | P13, T10, T20, `doc/specification.rst` Sizes |
+| Size | partition 17,851 placed instances (12,093 logic cells) with `BAD_COLUMNS` = 36; top logic 3,960 cells and 12,846 placed instances; 84,250 placed instances in all (four partitions and the top), 22% over the first estimate of 69,000. The specification's size table holds the measured sizes of P13 and T10; the top has grown since with the repeaters on the strip's long nets (release 1.1) and the TAP's status handshake | P17, T22 (instances counted in the final databases, fill left out) |
 
 ## Closed and open
 
 Signed off, by level:
 
-- `ispp_plane`: SIGNOFF PASS on P13 (release 1.0, in the recorded run and
-  under the release bars) and on P15 (release 1.1's partition, in T19's and
-  T20's recorded runs, every figure equal to P13's).
-- `stomp_ispp`: SIGNOFF PASS on T10 (release 1.0, in the recorded run and
-  under the release bars) and on T20 (release 1.1's top, in its recorded
-  run; not yet under the release bars).
+- `ispp_plane`: SIGNOFF PASS on P17 (the partition of the current layout,
+  in the recorded runs at 9aef59f and bc753d6, every recorded figure equal to P13's and
+  P15's), on P13 (release 1.0, also under the release bars) and on P15
+  (release 1.1).
+- `stomp_ispp`: SIGNOFF PASS on T22 (the current top, in the recorded run
+  at 9aef59f and bc753d6; not under the release bars), on T10 (release 1.0, also under
+  the release bars) and on T20 (release 1.1, in its recorded run).
 - Flat, both levels' netlists with the sign-off's parasitics: the project's
-  check passes on T20 (setup +0.271 ns and hold +0.057 ns with the
-  sign-off's Liberty, +0.081 ns and +0.020 ns with the kit's `libs.ref`
-  Liberty); the signoff command does not judge flat timing.
+  check passes on P17 and T22 in every mode (`make signoff` at bc753d6) (setup +0.236 ns and
+  hold +0.073 ns with the sign-off's Liberty, +0.018 ns and +0.049 ns with
+  the kit's `libs.ref` Liberty); the signoff command does not judge flat
+  timing.
 
 Closed:
 
+- The three clock-boundary faults of review rows C1 to C3, in the RTL of
+  a91cdff, each with a test that failed on the old RTL and passes on the
+  new: the reset_hclk run's transfers in the first `hclk` cycles after
+  `hresetn` (C1), the reset_clk run's TAP starts met by the `clk` reset
+  (C2), and the TAP status unit bench with the crossing's skew placed around
+  `tck` edges (C3). The reset_clk run also captures TAP STATUS less than
+  three and more than six `tck` cycles after the `clk` domain enters reset,
+  and the unit bench requires each matched state to have begun at least
+  three `tck` cycles before its capture; both fail on the control mutant
+  that the signoff command drew at `rtl/ispp_tap.sv` line 147, which the
+  earlier benches let survive ([records](runs/clock_boundary_bench.txt),
+  [unit](runs/tap_status_unit.txt)). The Interface specification's TAP and
+  reset paragraphs state the handshake, the capture age and which TAP starts
+  a `clk` reset drops.
 - Specification, interface (with the TAP instruction map, the MBIST result
   bits and the sense request's latency), constraints, integration guide,
   hand-off views and review table, in `doc/`.
 - Reference model and self-checking bench (ten runs), which pass bench,
-  coverage and mutants at both levels: top 30 of 30 and 20 of 20 mutants (the signoff command set one control mutant aside by its own rule and drew another),
-  partition 29 of 30 and 18 of 20, coverage 99.6% / 99.5% (top) and 99.5% /
-  99.3% (partition) of lines and branches (T10 and P13).
-- Flat timing: each partition clk pin now has a clock buffer of its own after
+  coverage and mutants at both levels in T22's and P17's sign-off runs: top
+  30 of 30 and 20 of 20 mutants, coverage 99.615% of lines and 99.527% of
+  branches; partition 29 of 30 and 18 of 20, coverage 99.519% and 99.265%.
+- Flat timing: each partition clk pin has a clock buffer of its own after
   the delay cells, so the pin sees the sharp edge that the views'
   clk-to-output arcs assume; T8 drove it from a delay cell with a 0.50 ns
   slew and missed flat setup by 0.087 ns
-  ([record](runs/top_back_end.rst)).
+  ([record](runs/top_back_end.rst)). The check reads each mode's constraint
+  files from the sign-off configuration (commit daab764); at 9aef59f it read
+  `shift.sdc` alone and failed on the path that the shift exception covers
+  (-4.851 ns at slow), which shows that it reads them.
 - The misses of P8 and T5, each at its cause: wire estimates calibrated to
   the kit's extraction (partition 1.34 and 1.26, top 1.13 and 1.23); the
-  AHB-Lite read path by one wait state on reads (the only RTL change since
-  freeze, [runs](runs/runs.rst#rtl-freeze)); `scan_out` by a rising-edge
-  retiming flop at each chain's end; clock slew by a clock buffer for each
-  register left on a trunk net; antenna repair on detailed routes converging
-  in up to four rounds; the last slew, load and hold misses by an ECO stage
-  on the routed database, in the path to GDS. Records:
-  [partition](runs/plane_back_end.rst), [top](runs/top_back_end.rst).
+  AHB-Lite read path by one wait state on reads ([runs](runs/runs.rst#rtl-freeze));
+  `scan_out` by a rising-edge retiming flop at each chain's end; clock slew
+  by a clock buffer for each register left on a trunk net; antenna repair
+  on detailed routes converging in up to four rounds; the last slew, load
+  and hold misses by an ECO stage on the routed database, in the path to
+  GDS. Records: [partition](runs/plane_back_end.rst),
+  [top](runs/top_back_end.rst).
 - IR drop measured on the peak-load window that the workload marks with
   `FIGURE peak_start_ns` and `peak_end_ns`.
 - `make handoff`: GDS, LEF, Liberty and SPEF at three corners, netlist,
-  standalone SDC for each mode, scan chain and pin-order tables and a file
-  list with checksums ([doc](doc/handoff.rst)); `make signoff` built them
-  from the clean checkout and each view's check passed; the pin-order check
-  fails on two swapped lanes (`checks/bad_inputs.py swapped_lanes`).
+  standalone SDC for each mode (shift with its exception file), scan chain
+  and pin-order tables and a file list with checksums
+  ([doc](doc/handoff.rst)); `make signoff` at bc753d6 wrote 31 views and
+  their list; the pin-order check fails on two swapped lanes
+  (`checks/bad_inputs.py swapped_lanes`).
 - Timing summary of every mode, corner and kind of check that sign-off
   reports, both levels and flat: [runs/timing_summary.rst](runs/timing_summary.rst),
-  generated by `scripts/timing_summary.py` from P15, T20 and the flat check.
+  generated by `scripts/timing_summary.py` from P17, T22 and the flat check
+  of `make signoff` at bc753d6.
   The script stops unless its least setup and hold equal each run's own
   figures ([seen to stop](runs/timing_summary_check.txt)).
 - Supply taps: six `VSS` and six `VDD` TopMetal2 taps that reach the north
   edge side by side, with the abstract open over them, checked by
   `checks/power_taps.tcl` in `make signoff` ([seen to fail on release
-  1.0](runs/power_taps_t10.txt)). Built and signed off for grid, IR, DRC and
-  LVS in T13 (IR 0.556% and 0.390%, sum with the partition 1.058% against
-  1.6%).
+  1.0](runs/power_taps_t10.txt)); it passed on T22.
 - Review of row L1 (AHB-Lite wait state): no fault in the read timing,
   rows L2 and L3 found and fixed in the interface specification, with bench
   cases ([record](runs/review_l1.rst)).
 - Bench: `hready` comes from a bus multiplexor with a second simulated
-  slave, and the reset_hclk run sweeps `hresetn` around `BCM_DATA` reads; the
-  RTL passed both, so no RTL change. Bench, coverage (99.6% / 99.5%) and
-  mutants (30 of 30, 20 of 20) pass at the top in the bench's own run.
-- The ECO stage prints the extraction after its reroute as its result, the
-  repair at global routing removes buffers again (`GRT-0229` did not recur),
-  and `flow/lib/common.tcl` holds the constraint check and timing summary
-  that both levels use.
-- CI (`.ci/run`) passed in a fresh clone with an empty home and no kit
-  variables set: 8 passed, 0 failed, 1,694 s at `CI_JOBS=4` on commit
-  2ab65aa (the flow code of db6784b), beside T20's `make signoff`; earlier
-  1,753 s on c89b284. Top bench, coverage and mutants pass at both levels
-  in that run.
+  slave, and the reset_hclk run sweeps `hresetn` around `BCM_DATA` reads.
+- CI (`.ci/run`): passed in a fresh clone of 9aef59f with an empty home and no kit
+  variables set: 9 passed, 0 failed, 6,328 s at `CI_JOBS=4` on a machine
+  that a whole `make signoff` shared (the landed CI of 402606f took
+  1,016 s). Its checks: lock; bench, coverage and mutants at both levels;
+  the TAP status unit bench; the partition through placement with its
+  floorplan check; the top's synthesis; early sign-off of each level.
 
 Open:
 
-- Release 1.1: `make signoff RELEASE=1` on T20's databases, in a fresh
-  clone of the commit that holds T20's `runs/signoff.csv`, and then its
-  section in [runs/release.rst](runs/release.rst). Until then release 1.0
-  is the released layout, and T20's hand-off views (rebuilt, with their
-  manifest, in T20) are those of a signed-off but unreleased layout.
-- T20 reused T19's partition and top stages up to the route by their
-  content stamps, in a copy of T19's build folder; the one build from an
-  empty folder with the final flow code has not been run (T19, at
-  2123c37, had the earlier ECO stage).
-- Margins on T20: flat setup with the kit's `libs.ref` Liberty (revision
-  0.1.4) is +0.081 ns and flat hold +0.020 ns, where the sign-off's Liberty
-  reads +0.271 ns and +0.057 ns; the top's sign-off hold is +0.057 ns
-  (release 1.0: +0.121 ns), on `u_plane3`'s `bist_fail` into
-  `u_mbist_seq` at fast. Release 1.0 itself reads -0.072 ns at the top and
-  -0.117 ns flat with the kit's Liberty, on the arbiter's path.
-- The top's clock tree stays deep: the tree builder's delay chains put the
-  top's registers at a mean of 6.3 ns at slow in T16, and the ECO stage takes
-  0.3 ns of it back. The top's cell area grew from 169,547 to 245,124 um2
-  with the repeaters every 500 um; hold buffers are 7.51% of it (T19). The
-  tree builder clusters sinks by distance over the whole strip (one leaf of
-  T19 served registers 0.8 mm apart), and the ECO stage gives the registers
-  on port paths that it leaves late new leaves of their own.
+- No release holds the fixes: `make signoff RELEASE=1` has not been run on
+  P17 and T22, so release 1.0 (which has the faults of rows C1 to C3) stays
+  the released layout, and T22's hand-off views are those of a signed-off
+  but unreleased layout.
+- Margins on T22: flat setup with the kit's `libs.ref` Liberty (revision
+  0.1.4) is +0.018 ns (sign-off's Liberty +0.236 ns), flat hold +0.049 ns
+  with it; the top's sign-off hold is +0.124 ns, on `u_pass_decision`
+  into `u_ahb_regs/hrdata[7]` at fast.
+- The shift mode's hold false path on the TAP status request rests on
+  `scan_en` being held at 1 throughout shift, so that the first `clk` stage
+  never takes its D pin; the scan shift check flushes every chain with
+  `scan_en` at 1, but no check proves that D is unobserved. The delay cells
+  that would have met the check instead read -0.033 ns at fast in sign-off
+  (T21).
+- A TAP MBIST start whose Update-DR comes less than three `tck` cycles
+  after the `clk` domain leaves reset may be dropped (the Interface
+  specification says so); the bench tests starts only from ten `tck` cycles
+  after the reset, and a probe that was not committed saw starts 19.9 and
+  67.4 ns after it dropped and one 114.9 ns after it acted on.
+- The top-level capture-age trials change only bit 10 (the `clk` reset) and
+  catch the mutant at line 147 in three of six trials, depending on the
+  phase of the TAP's own copying, which the ports do not show; the unit
+  bench catches it in every seed.
+- P16 and T21, the first layouts of the new RTL, were built on a machine
+  that was replaced before T21's whole `make signoff` ended; their databases
+  are gone, and P17 and T22 rebuilt them from an empty folder. T22's setup,
+  hold, port skew and exception count equal those of T21's partial sign-off
+  after 402606f.
+- The top's clock tree stays deep: registers at a mean of 5.96 ns at slow
+  and 2.66 ns at fast in T22 (`checks/targets.py`), with 0.87 ns of spread
+  at slow. The top's cells are 241,556 um2, of which hold buffers are
+  7.72%. The tree builder clusters sinks by distance over the whole strip,
+  and the ECO stage gives the registers on port paths that it leaves late
+  new leaves of their own.
 - The top's clock tree stage is not repeatable to the bit: from one
   placement (T19's), two runs at 8 threads mirrored 4,975 and 4,977 cells
   in `optimize_mirroring`, the stage's last step, and differ only there;
   two more with the address space fixed (`setarch -R`) were equal byte for
-  byte. The tool orders equal-length nets by their address in memory
-  ([record](runs/top_back_end.rst)). The flow does not yet run its stages
-  that way, so a trial on one build does not predict another to the
+  byte ([record](runs/top_back_end.rst)). The flow does not yet run its
+  stages that way, so a trial on one build does not predict another to the
   picosecond; the ECO stage measures each build anew.
 - Known weaknesses: `bench_verify_cycles` is an upper bound measured at the
   ports; status from the `clk` domain still reaches `hrdata` within one
@@ -197,7 +226,7 @@ SG13G2 kit under `$PDK_ROOT`. `build/` holds every output.
 
 | Command | What it does |
 | --- | --- |
-| `bash tests/ci.sh` | The test command that CI runs: lock, bench, coverage and mutants at both levels, the partition through placement with its floorplan check, and early sign-off of each level |
+| `bash tests/ci.sh` | The test command that CI runs: lock, bench, coverage and mutants at both levels, the TAP status unit bench, the partition through placement with its floorplan check, the top's synthesis, and early sign-off of each level |
 | `make all` | Synthesis and placement of the partition, synthesis of the top |
 | `make ispp_plane-final ispp_plane-views` | The partition to GDS through its ECO stage, with its LEF and Liberty views |
 | `make stomp_ispp-final` | The top to GDS through its ECO stage, using the partition's views |
@@ -205,6 +234,7 @@ SG13G2 kit under `$PDK_ROOT`. `build/` holds every output.
 | `make signoff` | Every level from a clean checkout to GDS, the hand-off views, both whole sign-off runs with `--record` and the project's own checks, side by side where they need nothing of each other, with the time of each step |
 | `make signoff RELEASE=1` | The same, with the signoff command's release bars in both sign-off runs (no `--record`; the figures are compared with `runs/signoff.csv`) |
 | `signoff run signoff/NAME.toml` | A whole sign-off run of one level |
+| `bash tests/tap_status.sh [TAP source]` | The TAP status crossing's unit bench (Icarus Verilog), on `rtl/ispp_tap.sv` or the file given |
 | `python3 scripts/timing_summary.py --runs PLANE TOP --origin TEXT` | The timing summary from both levels' whole sign-off runs and the flat check, which stops unless each run's least setup and hold equal the run's own figures |
 
 Stages rerun when the content of their inputs changes. Thread counts are
@@ -213,8 +243,9 @@ pinned (`THREADS`, default 4).
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `model/` | Top-level bench and reference model |
-| `flow/` | Tcl flow: `lib/` shared stages, one folder per level with setup, floorplan, clock, ECO and SDC files, `handoff.mk` |
+| `tb/`, `model/` | Top-level bench, the TAP status unit bench and the reference model |
+| `tests/` | The CI test command and the scripts of the unit bench and the misplaced-pin check |
+| `flow/` | Tcl flow: `lib/` shared stages, one folder per level with setup, floorplan, clock, ECO and SDC files, `handoff.mk`; `retired/` holds ECO changes that the current layout no longer needs, outside the build and CI, each naming the commit at which it runs |
 | `signoff/` | Sign-off configurations, the specification's limits, open items |
 | `checks/` | The project's own checks: scan shift, four-state reset, flat timing, targets, hand-off views |
 | `scripts/` | Supply taps, wire calibration, timing summary, hand-off file list |
