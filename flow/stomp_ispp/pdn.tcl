@@ -75,8 +75,11 @@ set mesh_offset [expr {$north_pair - $core_bottom - floor(($north_pair - $partit
 add_pdn_stripe -grid core -layer $mesh_layer -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing -offset $mesh_offset -starts_with GROUND
 
 # Lay a thinner TopMetal2 pair along the port strip
+# Its straps are wider than 5 um and run the die's width, so they keep the kit's 5 um space beside wide
+# TopMetal2 (rule TM2.bR) between them. The VDD strap reaches 21.78 um, 11.38 um below the mesh's first strap.
 set port_width 6.0
-add_pdn_stripe -grid core -layer $mesh_layer -width $port_width -pitch $mesh_pitch -spacing 2.0 -offset [expr {1.0 + $port_width / 2}] -number_of_straps 1 -starts_with GROUND
+set port_spacing $wide_space
+add_pdn_stripe -grid core -layer $mesh_layer -width $port_width -pitch $mesh_pitch -spacing $port_spacing -offset [expr {1.0 + $port_width / 2}] -number_of_straps 1 -starts_with GROUND
 
 add_pdn_connect -grid core -layers [list Metal1 $strip_strap_layer] -max_columns 2
 add_pdn_connect -grid core -layers [list $strip_strap_layer $mesh_layer]
@@ -119,7 +122,7 @@ set die_top [microns [[$block_db getDieArea] yMax]]
 set vdd_bottom [expr {$north_pair + $mesh_width + $mesh_spacing}]
 set strap_bottom [expr {round($vdd_bottom * $dbu)}]
 set strap_top [expr {round(($vdd_bottom + $mesh_width) * $dbu)}]
-# The gap on either side of a VSS tap is the mesh's own 5 um, the kit's recommended space beside wide TopMetal2
+# The gap on either side of a VSS tap is the mesh's own 5 um, the kit's space beside wide TopMetal2
 set tap_gap $mesh_spacing
 set gaps {}
 for {set tap 0} {$tap < $tap_count} {incr tap} {
@@ -203,3 +206,52 @@ foreach net {VSS VDD} {
     puts [format "pdn: %s tap %d from x = %.2f to %.2f um, y = %.2f um to the north edge on %s" $net $tap $left [expr {$left + $tap_width}] $bottom $mesh_layer]
   }
 }
+
+# Stop on TopMetal2 supply shapes closer than the kit's wide-metal space (rule TM2.bR): two shapes that
+# do not touch, one of them wider than 5 um, facing each other over more than 50 um at under 5 um apart.
+# This is the stage's own guard on the boxes it drew; the kit's DRC deck judges the layout.
+set wide [expr {round($wide_width * $dbu)}]
+set space [expr {round($wide_space * $dbu)}]
+set run_over [expr {round($wide_run * $dbu)}]
+set boxes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block_db findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer} {
+        lappend boxes [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set close 0
+for {set i 0} {$i < [llength $boxes]} {incr i} {
+  lassign [lindex $boxes $i] net_a ax0 ay0 ax1 ay1
+  for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
+    lassign [lindex $boxes $j] net_b bx0 by0 bx1 by1
+    if {min($ax1 - $ax0, $ay1 - $ay0) <= $wide && min($bx1 - $bx0, $by1 - $by0) <= $wide} {
+      continue
+    }
+    # Gap and facing run across x and along x
+    set gap_x [expr {max($ax0, $bx0) - min($ax1, $bx1)}]
+    set gap_y [expr {max($ay0, $by0) - min($ay1, $by1)}]
+    if {$gap_y > 0 && $gap_x < 0} {
+      set gap $gap_y
+      set facing [expr {-$gap_x}]
+    } elseif {$gap_x > 0 && $gap_y < 0} {
+      set gap $gap_x
+      set facing [expr {-$gap_y}]
+    } else {
+      continue
+    }
+    if {$gap < $space && $facing > $run_over} {
+      puts [format "pdn: %s %s shapes %.2f um apart over %.2f um, at (%.2f, %.2f)" $net_a $net_b \
+        [microns $gap] [microns $facing] [microns [expr {(max($ax0, $bx0) + min($ax1, $bx1)) / 2}]] \
+        [microns [expr {(max($ay0, $by0) + min($ay1, $by1)) / 2}]]]
+      incr close
+    }
+  }
+}
+if {$close > 0} {
+  error "pdn: $close pairs of $mesh_layer supply shapes closer than $wide_space um beside a shape wider than $wide_width um"
+}
+puts "pdn: [llength $boxes] $mesh_layer supply shapes keep $wide_space um beside those wider than $wide_width um"

@@ -38,6 +38,10 @@ set mesh_width 10.0
 set mesh_pitch 30.0
 set tap_count 6
 set tap_width 20.0
+# The kit's space beside TopMetal2 wider than 5 um over a run of more than 50 um (rule TM2.bR)
+set wide_width 5.0
+set wide_space 5.0
+set wide_run 50.0
 
 # wire estimates, scaled to the kit's extraction of T4's long nets (scripts/wire_calibration.tcl)
 set wire_cap_calibration {placement 1.13 global_routing 1.23}
