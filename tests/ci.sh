@@ -46,6 +46,8 @@ check plane-floorplan make ispp_plane-check
 # Hold each level's constraints to the limits
 check plane-early signoff run signoff/ispp_plane.toml -j "$jobs" --early build/ispp_plane/place.odb --out build/ci/plane-early
 check top-synth make stomp_ispp-synth
+# Lay the top's power grid on the partition's interim views; the stage stops on TopMetal2 closer than the kit's wide-metal space
+check top-pdn make stomp_ispp-pdn
 check top-early signoff run signoff/stomp_ispp.toml -j "$jobs" --early build/stomp_ispp/synth.v --out build/ci/top-early
 
 echo "ci: failed checks:${failures:- none}"
