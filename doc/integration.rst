@@ -275,7 +275,7 @@ extraction of the layout without fill, so extract the filled layout again and
 recheck timing at both corners. The margins are small. Run T10 (release
 1.0) gave top setup +0.120 ns at slow and hold +0.121 ns at fast, and the
 flat check on the netlists of P13 and T10 gave setup +0.101 ns and hold
-+0.073 ns. Run T22 (the current layout, not yet released) gave top setup
++0.073 ns. Run T23 (the current layout, not yet released) gave top setup
 +0.255 ns and hold +0.124 ns, and flat setup +0.236 ns and hold +0.073 ns
 (+0.018 ns and +0.049 ns with the kit's ``libs.ref`` Liberty).
 
@@ -380,14 +380,17 @@ platform's copy of the kit's standard-cell Liberty (revision 0.1.3). With
 the kit's own ``libs.ref`` Liberty (revision 0.1.4, wider pin capacitance
 ranges), the arbiter's path from ``u_plane0/pump_request`` to
 ``u_pump_arbiter/pump_dac[8]`` misses setup at slow by 0.072 ns at the top
-and 0.117 ns flat: time the die with the first, or leave that margin. In T22 the same arbiter path keeps +0.018 ns flat with the kit's Liberty.
+and 0.117 ns flat: time the die with the first, or leave that margin. In T23 the same arbiter path keeps +0.018 ns flat with the kit's Liberty.
 
-Note that release 1.0's layout has the earlier supply taps (section Supply)
-and the three clock-boundary faults of review rows C1 to C3. Release 1.1's
-layout (run T20, commit db6784b) was never released and has the same three
-faults. The current layout, runs P17 and T22 (built at commit 402606f), has
-the new taps, the pump arbiter midway along the strip, the clock balanced in
-the ECO stage and the fixed RTL, and passed both levels' whole sign-off runs
+Note that release 1.0's layout has the earlier supply taps (section Supply),
+the three clock-boundary faults of review rows C1 to C3, and two TopMetal2
+supply straps along the port strip 2 um apart, which break the kit's rule
+TM2.bR (5 um beside TopMetal2 wider than 5 um over a run of more than
+50 um). Release 1.1's layout (run T20, commit db6784b) was never released
+and has the same faults. The current layout, runs P18 and T23 (built at
+commit a37be6d), has the new taps, the pump arbiter midway along the strip,
+the clock balanced in the ECO stage, the fixed RTL and the port strip's
+straps 5 um apart, and passed both levels' whole sign-off runs
 and every project check, but has not yet been judged under the release
 bars; use its hand-off views only once that run has passed. The README lists each open item with its figure
 (section Closed and open), and its table of targets and results gives the

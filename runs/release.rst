@@ -6,6 +6,10 @@ build and recorded runs are below; ``make signoff RELEASE=1`` on T20's
 databases has not been run yet, and this section gains its record when it
 has.
 
+T20 was built with the port-strip TopMetal2 pair of release 1.0, 2 um apart,
+and so breaks ``stomp_ispp:drc:rule/TM2.bR`` as release 1.0 does (Release
+1.0, Known issues).
+
 The clean-checkout run (T19, commit 2123c37)
 --------------------------------------------
 
@@ -264,3 +268,17 @@ What was not run or not judged
   setup -0.072 ns and flat -0.117 ns at slow, which the README lists as open.
 - The release did not rebuild the layout; the build of the recorded run,
   from a clean checkout, is the one it judges.
+
+Known issues
+------------
+
+- ``stomp_ispp:drc:rule/TM2.bR``: the top's two 6 um TopMetal2 supply straps
+  along the port strip (``VSS`` at y = 4.78 to 10.78 um, ``VDD`` at 12.78 to
+  18.78 um) run the die's width 2 um apart, where the kit's rule TM2.bR asks
+  for 5 um beside TopMetal2 wider than 5 um over a run of more than 50 um,
+  with one marker at (3613.20, 11.78). This follows from the grid script
+  that built T10 (the pair's line in ``flow/stomp_ispp/pdn.tcl`` did not
+  change from the top's first flow to commit a37be6d); the marker was found
+  on T22's GDS, and T10's GDS was not measured again. The signoff command's
+  DRC passed the release. Layout run T23 lays the pair 5 um apart; no release holds it
+  (README, Closed and open).

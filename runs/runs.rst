@@ -186,6 +186,16 @@ Plane partition (``ispp_plane``)
      - 0 (KLayout deck passed)
      - every recorded figure equal to P15's in ``signoff.csv``; built in 28.8 minutes
      - ``top_back_end.rst``, ``make_signoff_9aef59f.txt``, ``make_signoff_bc753d6.txt``
+   * - P18, ``make signoff`` (with T23), the partition built from an empty build folder on a new machine
+     - a37be6d (partition inputs equal to 402606f's), 8 threads
+     - GDS and views, whole sign-off run (``SIGNOFF PASS``, 29 passed), 2,510 s
+     - +0.138 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (KLayout deck passed)
+     - every recorded figure equal to P17's in ``signoff.csv``, layout picture equal byte for byte; GDS and views in 21 minutes
+     - ``top_back_end.rst``, ``make_signoff_a37be6d.txt``
 
 Top level (``stomp_ispp``)
 --------------------------
@@ -443,6 +453,16 @@ Top level (``stomp_ispp``)
      - 0 (KLayout deck passed)
      - hold buffers 7.72%, IR 0.564% (top), 241,556 um2 of top cells; built in 40.8 minutes
      - ``top_back_end.rst``, ``make_signoff_9aef59f.txt``, ``make_signoff_bc753d6.txt``, ``signoff_stomp_ispp_t22.txt``
+   * - T23, ``make signoff`` (with P18), the port strip's TopMetal2 pair 5 um apart, built from an empty build folder
+     - a37be6d, 8 threads
+     - GDS, whole sign-off runs of both levels (``SIGNOFF PASS``, 29 and 30 passed); all 12 steps of ``make signoff`` passed, 5,656 s
+     - +0.255 (sign-off, ``u_plane3`` into ``pump_dac[9]``); flat +0.236 (platform Liberty), +0.018 (kit)
+     - 0
+     - +0.124 (sign-off, fast); flat +0.073 (platform), +0.049 (kit)
+     - 0
+     - 0 (KLayout deck passed); no TopMetal2 pair under 5 um beside a wide shape (pdn stage guard; ``tm2_wide_space.txt``)
+     - every recorded figure equal to T22's in ``signoff.csv``; hold buffers 7.72%, IR 0.564% (top), 241,556 um2 of top cells; built in 28 minutes
+     - ``top_back_end.rst``, ``make_signoff_a37be6d.txt``, ``signoff_stomp_ispp_t23.txt``, ``tm2_wide_space.txt``
 
 RTL freeze
 ----------
@@ -510,7 +530,7 @@ reset_clk), and TAP captures could mix ``clk`` status bits from two edges
 (``tests/tap_status.sh``, records ``clock_boundary_bench.txt`` and
 ``tap_status_unit.txt``). The RTL now stands at git tree
 ``aed845e0aac9978abceb95f091eb1f57d056e7b2`` (commit a91cdff), from which
-runs P16, T21, P17 and T22 were built.
+runs P16, T21, P17, T22, P18 and T23 were built.
 
 A later RTL change needs a reason from a report, a review or a failing test,
 and the change is recorded here with that reason and the runs it moved.

@@ -13,20 +13,19 @@ register file, the MBIST sequencer (March C- on all 16 macros) and an IEEE
 
 ![Routed top level: four partitions along the south edge, the top strip above](runs/stomp_ispp_final.png)
 
-**Status: the layouts of runs P17 and T22 are signed off; no release holds
-them yet.** Both were built from an empty build folder at commit 402606f
-(RTL of commit a91cdff). `make signoff` at commit bc753d6, which reused every
-stage by its content stamps, passed all 12 of its steps (6,564 s,
-[console](runs/make_signoff_bc753d6.txt)): `SIGNOFF PASS ispp_plane: 29
+**Status: the layouts of runs P18 and T23 are signed off; no release holds
+them yet.** Both were built from an empty build folder with the content of
+commit a37be6d (RTL of commit a91cdff), and `make signoff` at a37be6d, which
+reused every stage by its content stamps, passed all 12 of its steps
+(5,656 s, [console](runs/make_signoff_a37be6d.txt), top sign-off
+[excerpt](runs/signoff_stomp_ispp_t23.txt)): `SIGNOFF PASS ispp_plane: 29
 passed` and `SIGNOFF PASS stomp_ispp: 30 passed`, both flat timing steps,
-scan shift, four-state, supply taps, targets and the hand-off views, and it
-wrote `runs/signoff.csv` with the same figures as the first `make signoff`,
-at commit 9aef59f ([console](runs/make_signoff_9aef59f.txt), top sign-off
-[excerpt](runs/signoff_stomp_ispp_t22.txt)). That first run failed its two
-flat steps only, because the flat check did not read the shift mode's
-exception file that sign-off reads; commit daab764 makes it read the files
-that the sign-off configuration lists. The table of targets gives the
-figures of P17 and T22 (commit bc753d6; the same at 9aef59f).
+scan shift, four-state, supply taps, targets and the hand-off views. It wrote
+`runs/signoff.csv` with the same figures as T22's run. T23 was built with a
+changed top power grid: the two TopMetal2 straps along the port strip lie
+5 um apart, the kit's space beside TopMetal2 wider than 5 um (rule TM2.bR),
+where T22's lay 2 um apart ([record](runs/tm2_wide_space.txt)). The table
+of targets gives the figures of P18 and T23 (commit a37be6d).
 
 Release 1.0, at commit 6f2a857 on the layouts of runs P13 and T10, is the
 released layout: both levels passed the signoff command's release bars
@@ -34,10 +33,10 @@ released layout: both levels passed the signoff command's release bars
 T20, commit db6784b) passed its recorded sign-off runs but was never run
 under the release bars, and its RTL has the three clock-boundary faults of
 review rows C1 to C3, so neither release 1.1 nor release 1.0 has the fixes
-below. `make signoff RELEASE=1` has not been run on P17 and T22.
+below. `make signoff RELEASE=1` has not been run on P18 and T23.
 
 Changes since release 1.1, all in the top strip (the partition's RTL is as in
-release 1.0, and P17's recorded figures equal P13's):
+release 1.0, and P18's recorded figures equal P13's):
 
 - A `BCM_DATA` read in the first `hclk` cycle after `hresetn` returns the
   entry that the cleared `BCM_INDEX` selects (row C1).
@@ -60,38 +59,42 @@ release 1.0, and P17's recorded figures equal P13's):
 
 | Target (the specification's) | Result | Run |
 | --- | --- | --- |
-| `clk` 7.5 ns setup at slow, 1.08 V, 125 C, 5% OCV, 0.22 ns uncertainty | partition +0.138 ns, top +0.255 ns (sign-off, every mode; `u_plane3` `pump_request` into `pump_dac[9]`), flat +0.236 ns (sign-off's Liberty) and +0.018 ns (the kit's `libs.ref` Liberty) | P17, T22 (bc753d6), `checks/flat_timing.py` |
-| Hold at fast (and slow), 50 ps uncertainty | partition +0.073 ns, top +0.124 ns, flat +0.073 ns (sign-off's Liberty) and +0.049 ns (kit) | P17, T22 (bc753d6), `checks/flat_timing.py` |
-| Five modes timed at every corner (func, shift, capture, mbist, tap; slow, typical and fast) | every mode passes at both levels and flat, including the 40% `scan_out` budget; shift with its hold exception on the TAP status request ([summary](runs/timing_summary.rst)) | P17, T22 |
-| Port budgets (3.4/3.0 ns page buffer, 4.1 ns pumps, 7.5 ns AHB-Lite, 20 ns TAP, 40% scan) | written with `at_mean_arrival`; sdc check passes at both levels; registers on port paths within 0.301 ns of the mean clock arrival (`clk` at slow, sign-off's clocks check) | P17, T22 |
-| Four partitions in a row on the south edge, top strip above, channels at most 40 um | 30.24 um channels, die 7,226.40 x 842.94 um (the frozen outline) | T22, `checks/targets.py` |
-| Partitions start at 52% utilization | 51.8% at the floorplan (1,759.2 x 661.5 um core), 59.5% routed | P17 |
-| Partition signals Metal1 to Metal5, grid TopMetal1; top up to TopMetal1, TopMetal2 power only | routing check passes at both levels | P17, T22 |
-| Static IR drop within 2% at 1.25 x peak load (1.6% at peak; 0.6% partition, 1.0% top), peak = all four planes verifying with write-back | measured over the workload's window in which all four planes verify (13,856 to 19,519 ns): partition 0.503% at 48.0 mW, top 0.564% (`VDD`; `VSS` 0.403%) at 206.8 mW with the four partitions, its sources at the twelve north-edge taps; sum 1.067% against 1.6% | P17, T22, `checks/targets.py` |
-| DRC and LVS | both pass at both levels (the KLayout deck, 862 rules at the top; density not checked) | P17, T22 |
-| Eight placement-ordered chains per level, within 2% | partition 277 to 278 flops (0.36% apart), top segments 128 to 129 (0.78%), whole chains through the four planes 1,236 to 1,241 flops | T22, `checks/targets.py` |
-| Lockup latches at segment ends and domain changes | 8 `sg13g2_dllrq_1` in each partition and 32 in the top (counted in the final netlists); each top chain ends on a rising-edge retiming flop and a port buffer | P17, T22 |
+| `clk` 7.5 ns setup at slow, 1.08 V, 125 C, 5% OCV, 0.22 ns uncertainty | partition +0.138 ns, top +0.255 ns (sign-off, every mode; `u_plane3` `pump_request` into `pump_dac[9]`), flat +0.236 ns (sign-off's Liberty) and +0.018 ns (the kit's `libs.ref` Liberty) | P18, T23 (a37be6d), `checks/flat_timing.py` |
+| Hold at fast (and slow), 50 ps uncertainty | partition +0.073 ns, top +0.124 ns, flat +0.073 ns (sign-off's Liberty) and +0.049 ns (kit) | P18, T23 (a37be6d), `checks/flat_timing.py` |
+| Five modes timed at every corner (func, shift, capture, mbist, tap; slow, typical and fast) | every mode passes at both levels and flat, including the 40% `scan_out` budget; shift with its hold exception on the TAP status request ([summary](runs/timing_summary.rst)) | P18, T23 |
+| Port budgets (3.4/3.0 ns page buffer, 4.1 ns pumps, 7.5 ns AHB-Lite, 20 ns TAP, 40% scan) | written with `at_mean_arrival`; sdc check passes at both levels; registers on port paths within 0.301 ns of the mean clock arrival (`clk` at slow, sign-off's clocks check) | P18, T23 |
+| Four partitions in a row on the south edge, top strip above, channels at most 40 um | 30.24 um channels, die 7,226.40 x 842.94 um (the frozen outline) | T23, `checks/targets.py` |
+| Partitions start at 52% utilization | 51.8% at the floorplan (1,759.2 x 661.5 um core), 59.5% routed | P18 |
+| Partition signals Metal1 to Metal5, grid TopMetal1; top up to TopMetal1, TopMetal2 power only | routing check passes at both levels | P18, T23 |
+| Static IR drop within 2% at 1.25 x peak load (1.6% at peak; 0.6% partition, 1.0% top), peak = all four planes verifying with write-back | measured over the workload's window in which all four planes verify (13,856 to 19,519 ns): partition 0.503% at 48.0 mW, top 0.564% (`VDD`; `VSS` 0.403%) at 206.8 mW with the four partitions, its sources at the twelve north-edge taps; sum 1.067% against 1.6% | P18, T23, `checks/targets.py` |
+| DRC and LVS | both pass at both levels (the KLayout deck, 862 rules at the top; density not checked); the top's TopMetal2 supply shapes keep 5 um beside those wider than 5 um (rule TM2.bR), checked by the top's pdn stage, since the deck as installed reports no TM2.bR marker on a layout that breaks it ([record](runs/tm2_wide_space.txt)) | P18, T23 |
+| Eight placement-ordered chains per level, within 2% | partition 277 to 278 flops (0.36% apart), top segments 128 to 129 (0.78%), whole chains through the four planes 1,236 to 1,241 flops | T23, `checks/targets.py` |
+| Lockup latches at segment ends and domain changes | 8 `sg13g2_dllrq_1` in each partition and 32 in the top (counted in the final netlists); each top chain ends on a rising-edge retiming flop and a port buffer | P18, T23 |
 | Scan shift through every chain on the final netlists | passes at both levels (partition 277 to 278 cycles, top 1,237 to 1,242), `pump_req`, pulse and sense request held at 0 | `checks/scan_shift.py` |
 | No control output unknown after reset (four-state) | passes | `checks/four_state.sh` |
 | MBIST March C- under 3,000 cycles, results over TAP and AHB-Lite, on the final netlist | 2,582 cycles; gate-level runs pass on both levels' final netlists (20 of 20 at the top) | bench, gatesim |
-| Hold buffers under 10% of cell area | partition 5.94%, top 7.72% | P17, T22, `checks/targets.py` |
+| Hold buffers under 10% of cell area | partition 5.94%, top 7.72% | P18, T23, `checks/targets.py` |
 | Verify pass within the 2 us window (266 cycles) | 265 (upper bound measured at the ports) | bench workload |
 | Sense word 255 to the next pump request at most 8 cycles | 7 | bench workload |
-| Size | partition 17,851 placed instances (12,093 logic cells) with `BAD_COLUMNS` = 36; top logic 3,960 cells and 12,846 placed instances; 84,250 placed instances in all (four partitions and the top), 22% over the first estimate of 69,000. The specification's size table holds the measured sizes of P13 and T10; the top has grown since with the repeaters on the strip's long nets (release 1.1) and the TAP's status handshake | P17, T22 (instances counted in the final databases, fill left out) |
+| Size | partition 17,851 placed instances (12,093 logic cells) with `BAD_COLUMNS` = 36; top logic 3,960 cells and 12,846 placed instances; 84,250 placed instances in all (four partitions and the top), 22% over the first estimate of 69,000. The specification's size table holds the measured sizes of P13 and T10; the top has grown since with the repeaters on the strip's long nets (release 1.1) and the TAP's status handshake | P18, T23 (instances counted in the final databases, fill left out) |
 
 ## Closed and open
 
 Signed off, by level:
 
-- `ispp_plane`: SIGNOFF PASS on P17 (the partition of the current layout,
-  in the recorded runs at 9aef59f and bc753d6, every recorded figure equal to P13's and
-  P15's), on P13 (release 1.0, also under the release bars) and on P15
+- `ispp_plane`: SIGNOFF PASS on P18 (the partition of the current layout,
+  in the recorded run at a37be6d, every recorded figure equal to P13's, P15's
+  and P17's), on P17 (in the recorded runs at 9aef59f and bc753d6), on P13
+  (release 1.0, also under the release bars) and on P15
   (release 1.1).
-- `stomp_ispp`: SIGNOFF PASS on T22 (the current top, in the recorded run
-  at 9aef59f and bc753d6; not under the release bars), on T10 (release 1.0, also under
-  the release bars) and on T20 (release 1.1, in its recorded run).
+- `stomp_ispp`: SIGNOFF PASS on T23 (the current top, in the recorded run
+  at a37be6d; not under the release bars), on T22 (the same RTL, in the
+  recorded runs at 9aef59f and bc753d6), on T10 (release 1.0, also under the
+  release bars) and on T20 (release 1.1, in its recorded run). T10, T20 and
+  T22 break the kit's rule TM2.bR, which sign-off's DRC did not report
+  (Known issues below).
 - Flat, both levels' netlists with the sign-off's parasitics: the project's
-  check passes on P17 and T22 in every mode (`make signoff` at bc753d6) (setup +0.236 ns and
+  check passes on P18 and T23 in every mode (`make signoff` at a37be6d) (setup +0.236 ns and
   hold +0.073 ns with the sign-off's Liberty, +0.018 ns and +0.049 ns with
   the kit's `libs.ref` Liberty); the signoff command does not judge flat
   timing.
@@ -116,7 +119,7 @@ Closed:
   bits and the sense request's latency), constraints, integration guide,
   hand-off views and review table, in `doc/`.
 - Reference model and self-checking bench (ten runs), which pass bench,
-  coverage and mutants at both levels in T22's and P17's sign-off runs: top
+  coverage and mutants at both levels in T23's and P18's sign-off runs: top
   30 of 30 and 20 of 20 mutants, coverage 99.615% of lines and 99.527% of
   branches; partition 29 of 30 and 18 of 20, coverage 99.519% and 99.265%.
 - Flat timing: each partition clk pin has a clock buffer of its own after
@@ -141,19 +144,29 @@ Closed:
 - `make handoff`: GDS, LEF, Liberty and SPEF at three corners, netlist,
   standalone SDC for each mode (shift with its exception file), scan chain
   and pin-order tables and a file list with checksums
-  ([doc](doc/handoff.rst)); `make signoff` at bc753d6 wrote 31 views and
+  ([doc](doc/handoff.rst)); `make signoff` at a37be6d wrote 31 views and
   their list; the pin-order check fails on two swapped lanes
   (`checks/bad_inputs.py swapped_lanes`).
 - Timing summary of every mode, corner and kind of check that sign-off
   reports, both levels and flat: [runs/timing_summary.rst](runs/timing_summary.rst),
-  generated by `scripts/timing_summary.py` from P17, T22 and the flat check
-  of `make signoff` at bc753d6.
+  generated by `scripts/timing_summary.py` from P18, T23 and the flat check
+  of `make signoff` at a37be6d.
   The script stops unless its least setup and hold equal each run's own
   figures ([seen to stop](runs/timing_summary_check.txt)).
 - Supply taps: six `VSS` and six `VDD` TopMetal2 taps that reach the north
   edge side by side, with the abstract open over them, checked by
   `checks/power_taps.tcl` in `make signoff` ([seen to fail on release
-  1.0](runs/power_taps_t10.txt)); it passed on T22.
+  1.0](runs/power_taps_t10.txt)); it passed on T23.
+- TopMetal2 space beside wide metal (the kit's rule TM2.bR, 5 um beside
+  TopMetal2 wider than 5 um over a run of more than 50 um): the top's two
+  6 um straps along the port strip lie 5 um apart in T23, and the top's pdn
+  stage stops on any pair of its TopMetal2 supply shapes that breaks the
+  rule; it stopped on the 2 um spacing at (3613.20, 11.78), the marker found
+  on T22 ([record](runs/tm2_wide_space.txt)). CI runs that stage. The kit's
+  KLayout deck, as installed, reports no TM2.bR marker on a copy of T23's
+  GDS with the pair 2 um apart, so that stage is the check that stands for
+  the rule; a KLayout query of the GDS, outside the build, found that pair
+  on the copy and none on T23.
 - Review of row L1 (AHB-Lite wait state): no fault in the read timing,
   rows L2 and L3 found and fixed in the interface specification, with bench
   cases ([record](runs/review_l1.rst)).
@@ -169,10 +182,10 @@ Closed:
 Open:
 
 - No release holds the fixes: `make signoff RELEASE=1` has not been run on
-  P17 and T22, so release 1.0 (which has the faults of rows C1 to C3) stays
-  the released layout, and T22's hand-off views are those of a signed-off
-  but unreleased layout.
-- Margins on T22: flat setup with the kit's `libs.ref` Liberty (revision
+  P18 and T23, so release 1.0 (which has the faults of rows C1 to C3 and
+  breaks TM2.bR) stays the released layout, and T23's hand-off views are
+  those of a signed-off but unreleased layout.
+- Margins on T23: flat setup with the kit's `libs.ref` Liberty (revision
   0.1.4) is +0.018 ns (sign-off's Liberty +0.236 ns), flat hold +0.049 ns
   with it; the top's sign-off hold is +0.124 ns, on `u_pass_decision`
   into `u_ahb_regs/hrdata[7]` at fast.
@@ -195,9 +208,11 @@ Open:
   that was replaced before T21's whole `make signoff` ended; their databases
   are gone, and P17 and T22 rebuilt them from an empty folder. T22's setup,
   hold, port skew and exception count equal those of T21's partial sign-off
-  after 402606f.
+  after 402606f. P17 and T22 were lost with the next machine in turn; P18
+  and T23 were built anew, and every figure that `runs/signoff.csv` records
+  equals T22's.
 - The top's clock tree stays deep: registers at a mean of 5.96 ns at slow
-  and 2.66 ns at fast in T22 (`checks/targets.py`), with 0.87 ns of spread
+  and 2.66 ns at fast in T23 (`checks/targets.py`), with 0.87 ns of spread
   at slow. The top's cells are 241,556 um2, of which hold buffers are
   7.72%. The tree builder clusters sinks by distance over the whole strip,
   and the ECO stage gives the registers on port paths that it leaves late
@@ -209,6 +224,11 @@ Open:
   byte ([record](runs/top_back_end.rst)). The flow does not yet run its
   stages that way, so a trial on one build does not predict another to the
   picosecond; the ECO stage measures each build anew.
+- Known issues: `stomp_ispp:drc:rule/TM2.bR` in release 1.0 (T10),
+  release 1.1 (T20) and T22, whose port-strip TopMetal2 straps lie 2 um
+  apart (one marker at (3613.20, 11.78), found on T22's GDS; T10's and T20's
+  follow from the same grid script). The signoff command's DRC passed all
+  three ([release record](runs/release.rst)). T23 meets the rule.
 - Known weaknesses: `bench_verify_cycles` is an upper bound measured at the
   ports; status from the `clk` domain still reaches `hrdata` within one
   `clk` period; the scan stage puts each retiming flop after its port
