@@ -172,12 +172,13 @@ Closed:
   cases ([record](runs/review_l1.rst)).
 - Bench: `hready` comes from a bus multiplexor with a second simulated
   slave, and the reset_hclk run sweeps `hresetn` around `BCM_DATA` reads.
-- CI (`.ci/run`): passed in a fresh clone of 9aef59f with an empty home and no kit
-  variables set: 9 passed, 0 failed, 6,328 s at `CI_JOBS=4` on a machine
-  that a whole `make signoff` shared (the landed CI of 402606f took
-  1,016 s). Its checks: lock; bench, coverage and mutants at both levels;
-  the TAP status unit bench; the partition through placement with its
-  floorplan check; the top's synthesis; early sign-off of each level.
+- CI (`.ci/run`): passed in a fresh clone of a57fe53 with an empty home and
+  no kit variables set: 10 passed, 0 failed, 4,655 s at `CI_JOBS=4` (the
+  landed CI of 65088d9 took 4,295 s). Its checks: lock; bench, coverage and
+  mutants at both levels; the TAP status unit bench; the partition through
+  placement with its floorplan check; the top's synthesis; the top's power
+  grid on the partition's interim views, with its TopMetal2 space check;
+  early sign-off of each level.
 
 Open:
 
